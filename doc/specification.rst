@@ -1,0 +1,585 @@
+Error concealment and deblocking unit
+=====================================
+
+``conceal_deblock`` takes unfiltered macroblocks of an HD broadcast picture from the reconstruction
+stage, conceals the macroblocks that were lost in transmission, runs the H.264 deblocking filter
+over every edge of the picture, and writes the final picture to the frame store. It is one flat
+block in IHP SG13G2 with twelve kit SRAMs, on a 121.5 MHz core clock (4.5 times the 27 MHz system
+clock). A separate 50 MHz ring clock serves the control ring. The ports, the ring protocol and
+register map, and the frame-store layout are given in the interface document (Interface). This
+document gives the function, the units, the memories, clocks and resets, and the physical design.
+
+Function
+--------
+
+A picture is ``WIDTH_MB`` x ``HEIGHT_MB`` macroblocks of 16 x 16 luma and 2 x 8 x 8 chroma pixels
+(4:2:0). The block's output is a function of the input stream, the configuration and the
+reference picture only. It does not depend on stream gaps, frame-store latency or arbitration.
+
+Macroblock classes
+~~~~~~~~~~~~~~~~~~
+
+Every macroblock has one class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - code
+     - when
+   * - received
+     - 0
+     - ``lost`` is 0
+   * - spatial
+     - 1
+     - ``lost`` is 1, and the picture has no reference, or the co-located macroblock of the previous picture was not received, or temporal concealment failed
+   * - temporal
+     - 2
+     - ``lost`` is 1 otherwise
+
+For the edge filter and for its neighbours each macroblock has effective side information. A
+received macroblock has its stream fields, with QP limited to 51. A spatially concealed one is
+intra, with zero vectors, reference index 0 and no coded block. A temporally concealed one is
+inter, with the winner's vector (in quarter pixels) and reference index 0 in all sixteen blocks,
+and no coded block. The QP of a concealed macroblock is that of its left neighbour, or, in column 0,
+that of its top neighbour, or, at the top-left corner of the picture, ``DEFAULT_QP``.
+
+Boundaries
+~~~~~~~~~~
+
+Both concealment modes use the same two boundaries of the lost macroblock at (x, y).
+
+- The top boundary T is the bottom pixel row of macroblock (x, y - 1) after the whole row y - 1
+  has been filtered, and before the top edge of row y is filtered. Luma has 16 pixels, Cb and Cr
+  8 each.
+- The left boundary L is the right pixel column of macroblock (x - 1, y) as it was received or
+  concealed, before any filtering. Luma has 16 pixels, Cb and Cr 8 each.
+
+A boundary exists when its neighbour lies inside the picture.
+
+Spatial concealment
+~~~~~~~~~~~~~~~~~~~
+
+Each pixel at column i and row j of the lost block (16 x 16 for luma, 8 x 8 for each of Cb and Cr)
+is interpolated from T[i] and L[j], weighted by the distance to each. With dl = i + 1, dt = j + 1
+and s = dl + dt:
+
+.. code-block:: text
+
+   wt = (128 * dl + s) / (2 * s)                 integer division
+   P  = (T[i] * wt + L[j] * (64 - wt) + 32) >> 6
+
+With only T, P = T[i]. With only L, P = L[j]. With neither, P = 128.
+
+Temporal concealment
+~~~~~~~~~~~~~~~~~~~~
+
+Candidate vectors are taken, in this order, from:
+
+#. the left neighbour (x - 1, y), its block 3 (block row 0, block column 3);
+#. the top neighbour (x, y - 1), its block 12 (block row 3, block column 0);
+#. the top-right neighbour (x + 1, y - 1), its block 12;
+#. the zero vector.
+
+A neighbour offers a vector only if it lies inside the picture and is received and not intra, or
+is temporally concealed. Each vector v (quarter pixels) is rounded to whole pixels as
+vi = (v + 2) >> 2, with an arithmetic shift. A candidate whose rounded vector equals that of an
+earlier candidate is dropped.
+
+The reference R is the reference picture with coordinates clamped to the picture, so that edge
+pixels are replicated: R(X, Y) = ref(min(max(X, 0), 16 W - 1), min(max(Y, 0), 16 H - 1)). For a
+candidate with rounded vector (vx, vy), X0 = 16x + vx and Y0 = 16y + vy, and its cost is
+
+.. code-block:: text
+
+   cost = sum over i = 0..15 of |R(X0 + i, Y0) - T[i]|      (if T exists)
+        + sum over j = 0..15 of |R(X0, Y0 + j) - L[j]|      (if L exists)
+
+The winner is the candidate with the lowest cost, the earliest in the order above among equal costs.
+A candidate fails if any beat of its reads returns an error. Its reads are the read of row Y0
+(clamped) over columns X0 to X0 + 15 (clamped), and one read of the beat that holds column X0
+(clamped) in each row Y0 + j (clamped). A failed candidate is not considered. If every candidate
+fails, the macroblock is concealed spatially.
+
+The winner is then copied: luma pixel (i, j) is R(X0 + i, Y0 + j). Chroma uses the vector
+(vx >> 1, vy >> 1) in chroma pixels, arithmetic shifts, clamped to the chroma plane of 8 W x 8 H
+pixels, for Cb and Cr alike. The copy reads 16 luma rows and 8 chroma rows. If any beat of those
+reads returns an error, the macroblock is concealed spatially instead. The winner's vector, as
+offered to the filter and to neighbours, is the candidate's vector before rounding (zero for the
+zero vector).
+
+Deblocking filter
+~~~~~~~~~~~~~~~~~
+
+The filter is the H.264 deblocking filter (ITU-T H.264, section 8.7) for frame macroblocks in
+4:2:0 with 4x4 transforms, one reference list, filter offsets of 0 and a chroma QP offset of 0.
+Edges on the picture boundary are not filtered. The boundary strength of an edge between 4x4 luma
+blocks p and q, using effective side information, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition, first that holds
+     - bS
+   * - p or q intra, and the edge is a macroblock edge
+     - 4
+   * - p or q intra
+     - 3
+   * - p or q coded
+     - 2
+   * - reference indices differ, or a vector component differs by 4 quarter pixels or more
+     - 1
+   * - otherwise
+     - 0
+
+A chroma line k of a chroma edge takes the strength of luma line 2k of the matching luma edge, so
+the two halves of a four-line chroma segment can take different strengths. The thresholds alpha
+and beta and the clipping value tc0 come from the tables of H.264, section 8.7.2.2, indexed by
+qPav = (qPp + qPq + 1) >> 1, where the chroma QPs are first mapped through the chroma QP table of
+H.264, section 8.5.8 (table 8-15).
+
+Pixels are filtered in the order of H.264: macroblocks in raster order, and within each, the
+vertical edges from left to right and then the horizontal edges from top to bottom, for luma, Cb
+and Cr. The output is the picture after every edge is filtered.
+
+Status
+~~~~~~
+
+The ``concealed`` event occurs once for each concealed macroblock, ``read_error`` once for each
+read beat with an error, ``write_error`` once for each write response with an error, and
+``picture_done`` once a picture. The interface document gives how they reach the ring and the host.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``stream_input``
+     - valid/ready sink, picture framing, beat counter; writes pixels, side words and the right column into a working-store slot
+   * - ``loss_tracker``
+     - slot allocation, per-macroblock class for this picture and the last (error maps), concealment order, filter jobs, picture done
+   * - ``spatial_conceal``
+     - interpolation from the boundaries, four pixels a cycle
+   * - ``temporal_conceal``
+     - candidate list, read requests with landing space in the fetch buffer, cost, winner copy
+   * - ``work_store``
+     - the four working-store banks and their fixed-priority arbiter
+   * - ``filter_sequencer``
+     - edge order, working-store and top-boundary addressing, release of finished macroblocks, top-boundary and bottom-row side stores
+   * - ``edge_strength``
+     - boundary strength, alpha, beta and tc0 for one segment a cycle
+   * - ``edge_filter``
+     - ``FILTER_LANES`` lanes of the luma and chroma filter
+   * - ``pixel_writer``
+     - write requests for released rows and for filtered top-boundary rows
+   * - ``frame_store_port``
+     - AXI4 master with register slices on all five channels, 32 outstanding reads
+   * - ``ring_node``, ``ring_registers``
+     - ring packets, register map, configuration and status crossings, host interrupt and status
+   * - ``sram_1p_512x64``, ``sram_1p_512x32``, ``sram_2p_256x32``
+     - kit SRAM wrappers with the read data registered at the macro's pins
+   * - ``clock_gate``, ``reset_sync``, ``sync_bit``, ``sync_handshake``
+     - kit clock gate, reset synchronizer, two-stage bit synchronizer, request and acknowledge handshake
+
+Macroblock pipeline
+~~~~~~~~~~~~~~~~~~~
+
+A macroblock occupies one of eight working-store slots from its first beat until its final rows
+have been written. It moves through reception, concealment (lost macroblocks only), filtering and
+release. Filtering follows raster order. A macroblock is released when its right neighbour's left
+edge has been filtered, or after its own edges in the last column. On release its top twelve luma
+rows and six chroma rows are written to the frame store, and its bottom four luma rows, two chroma
+rows and bottom-row side information go to the top-boundary and side-row stores, where the
+macroblock below reads them. In the last macroblock row every row is written on release. The four
+top-boundary rows of column x are written to the frame store after macroblock (x, y) has filtered
+its top edge. A picture is done when its last macroblock is released and every write has had its
+response.
+
+Concealment of macroblock (x, y) starts once its first beat is in and macroblock (x, y - 1) is
+released, which implies that the top-right neighbour is final as well. Its cost and decision wait
+until macroblock (x - 1, y) is final. These conditions fix both boundaries, so the result never
+depends on timing.
+
+Reference fetches for temporal concealment are issued as soon as a candidate's vector is known.
+The top, top-right and zero candidates are known when concealment may start. The left candidate is
+known when the left neighbour's winner is chosen, so in a row of lost macroblocks the chain from
+one winner to the next is the critical loop: the left neighbour's 16 luma winner rows and this
+macroblock's 17 left-candidate reads go out together, both return, and the cost picks the winner.
+Reads on this chain have priority over other reads. Every read's landing space in the fetch
+buffer is reserved when the read is issued, so read data is never refused.
+
+Working-store layout
+~~~~~~~~~~~~~~~~~~~~
+
+The working store is four two-port banks of 256 x 32 bits. Port A of each bank reads and port B
+writes. A bank address is the slot number (bits 7:5) and a word offset (bits 4:0). Words are mapped
+so that a 16-pixel row and a 4x4 block are each one access across the four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - bank
+     - offset
+   * - luma word c (pixels 4c to 4c + 3) of row r
+     - (r + c) mod 4
+     - r
+   * - Cb word c (pixels 4c to 4c + 3) of row r
+     - (r + c) mod 4
+     - 16 + r
+   * - Cr word c of row r
+     - (r + c + 2) mod 4
+     - 16 + r
+   * - side word of luma block k
+     - k mod 4
+     - 24 + k / 4
+   * - macroblock word
+     - 0
+     - 28
+   * - right luma column, rows 4m to 4m + 3
+     - m
+     - 29
+   * - right Cb column, rows 0 to 3 and 4 to 7
+     - 0, 1
+     - 30
+   * - right Cr column, rows 0 to 3 and 4 to 7
+     - 2, 3
+     - 30
+
+Pixel 4c of a word is in bits 7:0. A block side word holds ``mv_x`` (bits 13:0), ``mv_y`` (25:14),
+``ref_idx`` (29:26) and ``coded`` (30) of the effective side information. The macroblock word holds
+the class (bits 1:0), intra (bit 2) and QP (bits 8:3). Concealment rewrites the side words and the
+macroblock word of a concealed macroblock before it is released to the filter. The right column
+holds row 4m + t in bits 8t + 7 to 8t.
+
+Throughput
+~~~~~~~~~~
+
+The target is one fully concealed and refiltered macroblock every 400 cycles, sustained. The
+workload run of the testbench measures it over rows in which every macroblock is lost beneath clean
+rows with distinct vectors, so every candidate is fetched and matched and every edge is filtered.
+
+.. list-table:: cycles a macroblock, by stage (estimate until the workload run reports)
+   :header-rows: 1
+
+   * - stage
+     - 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - reception (24 beats and 7 side and column writes)
+     - 31
+     - 31
+     - 31
+   * - chain (33 reads at 32 outstanding and 100 cycles latency, cost)
+     - 260
+     - 260
+     - 260
+   * - winner copy (24 rows)
+     - 30
+     - 30
+     - 30
+   * - filter (40 luma and 24 chroma block steps, fill and stalls)
+     - 150
+     - 110
+     - 85
+   * - write-out (24 rows)
+     - 24
+     - 24
+     - 24
+
+The chain is the critical loop, and the other stages overlap with it. ``FILTER_LANES`` is the
+filter's lane count, from 2 to 4. It is set to the value whose synthesized cell count is nearest
+31,000 among those whose workload figure meets 400 cycles.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that ties the BIST inputs inactive, ties ``A_DLY`` and ``B_DLY``
+to 1, and registers the read data at the macro's pins, so a read has two cycles of latency. The kit
+has no 512 x 48 macro, so the side-row store uses the 512 x 64 with the upper 16 bits masked off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - kit macro
+     - contents
+   * - ``u_top_luma0``, ``u_top_luma1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - luma rows 12 and 13, and rows 14 and 15, of every macroblock column; word 4x + b holds 4-pixel column band b of both rows
+   * - ``u_top_chroma``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - chroma rows 6 and 7, Cb and Cr
+   * - ``u_side_row``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - bottom-row effective side information, word 4x + b for block 12 + b of column x
+   * - ``u_error_map0``, ``u_error_map1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - the class of every macroblock, two bits each, this picture and the last; roles swap each picture
+   * - ``u_work0`` to ``u_work3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - working store, eight slots of 512 bytes
+   * - ``u_fetch0``, ``u_fetch1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - reference fetch buffer, landing space for candidate and winner reads
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 8.23 ns
+     - everything but the ring
+   * - ring
+     - ``ring_clk``
+     - 20 ns, asynchronous to ``clk``
+     - ``ring_node`` and the ring side of ``ring_registers``
+   * - scan shift
+     - ``clk`` and ``ring_clk``
+     - 40 ns
+     - mode ``shift``
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_mode`` are
+1 and both clocks run at 40 ns. Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``,
+with the test enable on ``scan_en``.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously
+and released through a two-stage ``reset_sync`` in its own domain, which ``test_mode`` bypasses.
+Each reset is also synchronized into the other domain, where it blocks that end of every crossing
+synchronously. Every event and request path across the domains has two more stages than that
+block, so the block always arrives first and a one-sided reset can neither fire a false event nor
+tear a configuration word. Data registers held for a crossing have no reset. The interface document
+gives what each reset alone does and the minimum length of 200 ns.
+
+Unit interfaces
+---------------
+
+The units meet at the interfaces below. All are on ``clk`` and active high, and every
+``valid``/``ready`` pair transfers in a cycle where both are 1. Bank b of a four-bank bus is in bits
+8b + 7 to 8b of an address bus and bits 32b + 31 to 32b of a data bus.
+
+Picture parameters
+~~~~~~~~~~~~~~~~~~
+
+``ring_registers`` gives the configuration that the core last received completely. When
+``stream_input`` accepts the first beat of a picture it pulses ``picture_take``, and ``loss_tracker``
+captures the picture's parameters, which hold until the picture is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``cfg_width_mb[6:0]``, ``cfg_height_mb[6:0]``, ``cfg_stride[15:4]``, ``cfg_default_qp[5:0]``
+     - ``ring_registers``
+     - received configuration
+   * - ``cfg_buf0_luma[31:4]``, ``cfg_buf0_chroma[31:4]``, ``cfg_buf1_luma[31:4]``, ``cfg_buf1_chroma[31:4]``
+     - ``ring_registers``
+     - received buffer bases
+   * - ``picture_take``
+     - ``stream_input``
+     - first beat of a picture accepted
+   * - ``pic_width_mb``, ``pic_height_mb``, ``pic_stride``, ``pic_default_qp``
+     - ``loss_tracker``
+     - this picture's geometry
+   * - ``pic_cur_luma[31:4]``, ``pic_cur_chroma[31:4]``, ``pic_ref_luma[31:4]``, ``pic_ref_chroma[31:4]``, ``pic_ref_valid``
+     - ``loss_tracker``
+     - buffer written by this picture, its reference, and whether a reference exists
+
+Working store
+~~~~~~~~~~~~~
+
+``work_store`` grants whole cycles, separately for the read ports and the write ports. The
+filter's reads and writes are always granted. The other clients are served in the order pixel
+writer, temporal concealment, spatial concealment, stream input, each in a cycle where no client
+before it uses that port. Read data appears on ``ws_rd_data[127:0]`` exactly two cycles after a
+granted read, for every client.
+
+Temporal concealment, spatial concealment and stream input each have one request port:
+``ws_X_req``, ``ws_X_write``, ``ws_X_en[3:0]``, ``ws_X_addr[31:0]``, ``ws_X_wdata[127:0]`` and the
+grant ``ws_X_gnt``, with X ``t``, ``s`` and ``i``. Stream input only writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``ws_f_rd_en[3:0]``, ``ws_f_rd_addr[31:0]``
+     - ``filter_sequencer``
+     - filter read of the enabled banks
+   * - ``ws_f_wr_en[3:0]``, ``ws_f_wr_addr[31:0]``, ``ws_f_wr_data[127:0]``
+     - ``filter_sequencer``
+     - filter write of the enabled banks
+   * - ``ws_p_rd_req``, ``ws_p_rd_en[3:0]``, ``ws_p_rd_addr[31:0]``
+     - ``pixel_writer``
+     - pixel writer read request
+   * - ``ws_p_rd_gnt``
+     - ``work_store``
+     - the request is taken this cycle (``ws_p_rd_req`` and no filter read)
+   * - ``ws_rd_data[127:0]``
+     - ``work_store``
+     - read data of the read granted two cycles earlier
+
+Filter jobs and release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``loss_tracker`` hands each macroblock to the filter, in raster order, once its slot holds its final
+pixels, side words and macroblock word. ``filter_sequencer`` releases macroblocks in raster order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``job_valid``, ``job_ready``, ``job_slot[2:0]``, ``job_left_slot[2:0]``, ``job_x[6:0]``, ``job_y[6:0]``
+     - ``loss_tracker``
+     - filter the macroblock at (x, y) in this slot; the left neighbour is in ``job_left_slot`` (not used in column 0)
+   * - ``release_valid``, ``release_slot[2:0]``
+     - ``filter_sequencer``
+     - a macroblock is released: every row that goes to the frame store has been read out of its slot, and its bottom rows and bottom-row side information are in the top-boundary and side-row stores; the slot is free
+   * - ``writer_idle``
+     - ``pixel_writer``
+     - no write is waiting in the pixel writer
+
+Top boundary
+~~~~~~~~~~~~
+
+Concealment reads the top boundary and the top neighbours' side information from
+``filter_sequencer``, which owns the top-boundary and side-row stores. A request for column x is
+made only after macroblock (x, y - 1) has been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``tb_req_valid``, ``tb_req_ready``, ``tb_req_x[6:0]``
+     - ``loss_tracker``
+     - read column x
+   * - ``tb_rsp_valid``
+     - ``filter_sequencer``
+     - one-cycle pulse with the response
+   * - ``tb_rsp_luma[127:0]``
+     - ``filter_sequencer``
+     - luma row 15 of column x, pixel 0 in bits 7:0
+   * - ``tb_rsp_chroma[127:0]``
+     - ``filter_sequencer``
+     - chroma row 7 of column x, interleaved as in the stream
+   * - ``tb_rsp_side_top[39:0]``, ``tb_rsp_side_right[39:0]``
+     - ``filter_sequencer``
+     - side entries of block 12 of columns x and x + 1 (the second is undefined in the last column)
+
+A side entry holds the block side word in bits 30:0, the class in bits 32:31, intra in bit 33 and
+QP in bits 39:34.
+
+Concealment requests
+~~~~~~~~~~~~~~~~~~~~
+
+``loss_tracker`` decides each lost macroblock's mode and sends it to one of the two concealment
+units. Temporal requests go out in raster order as soon as the macroblock's first beat is in and
+its top boundary has been read, so that the top, top-right and zero candidates are fetched early.
+Temporal concealment may issue the left candidate's reads as soon as the left neighbour's winner is
+chosen, but its cost and decision wait for ``tp_left_valid``, which ``loss_tracker`` gives once the
+left neighbour is final (received, or concealed by either unit). The left boundary L is then read
+from the left slot's right-column words. A temporal request that fails is answered with
+``tp_done_failed``, and ``loss_tracker`` then sends the macroblock for spatial concealment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``sp_req_valid``, ``sp_req_ready``, ``sp_req_slot[2:0]``, ``sp_req_left_slot[2:0]``, ``sp_req_has_left``, ``sp_req_has_top``, ``sp_req_qp[5:0]``
+     - ``loss_tracker``
+     - conceal this slot spatially
+   * - ``sp_req_top_luma[127:0]``, ``sp_req_top_chroma[127:0]``
+     - ``loss_tracker``
+     - T, as read from the top-boundary store
+   * - ``sp_done_valid``, ``sp_done_slot[2:0]``
+     - ``spatial_conceal``
+     - the slot holds its final pixels, side words (zero), macroblock word and right column
+   * - ``tp_req_valid``, ``tp_req_ready``, ``tp_req_slot[2:0]``, ``tp_req_x[6:0]``, ``tp_req_y[6:0]``, ``tp_req_qp[5:0]``
+     - ``loss_tracker``
+     - conceal this slot temporally
+   * - ``tp_req_has_top``, ``tp_req_top_luma[127:0]``
+     - ``loss_tracker``
+     - T
+   * - ``tp_req_top_offer``, ``tp_req_top_vec[25:0]``, ``tp_req_right_offer``, ``tp_req_right_vec[25:0]``
+     - ``loss_tracker``
+     - vectors offered by the top and top-right neighbours, ``mv_y`` in bits 25:14 and ``mv_x`` in bits 13:0
+   * - ``tp_req_has_left``, ``tp_req_left_slot[2:0]``, ``tp_req_left_prev``
+     - ``loss_tracker``
+     - the left neighbour exists, its slot, and whether it is the previous temporal request
+   * - ``tp_left_valid``, ``tp_left_offer``, ``tp_left_vec[25:0]``
+     - ``loss_tracker``
+     - one pulse for each request with a left neighbour, in request order and not before the request is accepted: the left neighbour is final and offers this vector
+   * - ``tp_done_valid``, ``tp_done_slot[2:0]``, ``tp_done_failed``, ``tp_done_vec[25:0]``
+     - ``temporal_conceal``
+     - in request order: the slot is final with this winner vector, or the macroblock must be concealed spatially
+
+Frame-store requests
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[31:4]``, ``rd_req_two``
+     - ``temporal_conceal``
+     - a read of one beat, or two with ``rd_req_two``; ``rd_req_ready`` is 0 while 32 reads are outstanding
+   * - ``rd_data_valid``, ``rd_data_ready``, ``rd_data[127:0]``, ``rd_data_error``, ``rd_data_last``
+     - ``frame_store_port``
+     - read data beats in order; ``rd_data_error`` is ``fs_rresp[1]``
+   * - ``wr_req_valid``, ``wr_req_ready``, ``wr_req_addr[31:4]``, ``wr_req_data[127:0]``
+     - ``pixel_writer``
+     - a one-beat write
+   * - ``writes_idle``
+     - ``frame_store_port``
+     - no write is buffered or waiting for its response
+
+Events
+~~~~~~
+
+One-cycle pulses into ``ring_registers``: ``ev_picture_done`` and ``ev_stream_error`` from
+``stream_input`` and ``loss_tracker``, ``ev_concealed`` from ``loss_tracker`` and ``ev_read_error`` from
+``temporal_conceal``. ``frame_store_port`` gives ``ev_write_error``. ``ring_registers`` drives the host
+outputs from these events and ``picture_take``.
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``sram_1p_512x64``, ``sram_1p_512x32``
+     - ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``write_mask``, ``read_data``; read data two cycles after the access, held until the next read
+   * - ``sram_2p_256x32``
+     - ``clk``, ``read_enable``, ``read_address``, ``read_data``, ``write_enable``, ``write_address``, ``write_data``; read data two cycles after the access
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``reset_sync``
+     - ``clk``, ``rst_n``, ``test_mode``, ``rst_n_out``
+   * - ``sync_bit``
+     - ``clk``, ``rst_n``, ``d``, ``q``
+
+The macro inside each SRAM wrapper is instance ``u_macro``.
