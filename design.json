@@ -9,6 +9,7 @@
     "rtl/sync_bit.sv",
     "rtl/sync_handshake.sv",
     "rtl/ring_node.sv",
+    "rtl/core_status.sv",
     "rtl/ring_registers.sv",
     "rtl/frame_store_port.sv",
     "rtl/work_store.sv",
@@ -17,6 +18,7 @@
     "rtl/spatial_conceal.sv",
     "rtl/temporal_conceal.sv",
     "rtl/edge_strength.sv",
+    "rtl/filter_lane.sv",
     "rtl/edge_filter.sv",
     "rtl/filter_sequencer.sv",
     "rtl/pixel_writer.sv",
@@ -35,7 +37,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=clean"]
+    "plusargs": [
+      "+test=clean",
+      "+test=scattered",
+      "+test=workload",
+      "+test=first_lost",
+      "+test=edges",
+      "+test=chroma_split",
+      "+test=gaps +case=scattered +latency=300 +gaps=1 +seed=7",
+      "+test=full_row",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=status",
+      "+test=gaps +case=scattered +latency=300 +gaps=1 +seed=21"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/conceal_model.py",

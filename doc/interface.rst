@@ -412,19 +412,32 @@ handshake. Each transfer carries the events since the previous one and the curre
 core clears the events that it sends in the same cycle that it captures them, with a new event in
 that cycle kept for the next transfer. The ring side ORs each transfer into ``STATUS``. A read of
 ``STATUS`` returns its value and clears it in the same ``ring_clk`` cycle. A transfer that arrives in
-that cycle is kept, so its bits read 1 at the next read. No event is lost or reported twice.
+that cycle is kept, so its bits read 1 at the next read. Outside the ring reset no event is lost
+or reported twice.
 
 Resets alone
 ~~~~~~~~~~~~
 
-Each reset is synchronized into the other domain and blocks that side's end of every crossing
-synchronously, two cycles before any change from the reset domain can arrive. While ``ring_rst_n``
-is asserted the core keeps its configuration, completes its pictures, and keeps collecting events,
-which it sends after the ring leaves reset. While ``rst_n`` is asserted the ring answers register
-accesses and a commit waits until the core leaves reset. Both resets must be held for at least
-200 ns, which covers ten ``ring_clk`` cycles and the two-stage synchronizers of both domains. A
-register access may start in the first ``ring_clk`` cycle after ``ring_rst_n`` is released, and a
-beat may be offered in the first ``clk`` cycle after ``rst_n`` is released.
+Each reset is asserted asynchronously and ends at the second rising edge of its own clock after
+the pin is released, where its two-stage synchronizer lets go. Each reset is also synchronized into
+the other domain and blocks that side's end of every crossing synchronously, two cycles before any
+change from the reset domain can arrive.
+
+While ``ring_rst_n`` is asserted the core keeps its configuration, completes its pictures, and keeps
+collecting events, which it sends after the ring leaves reset. A status transfer that the ring
+reset cuts short is sent again after the reset, so its events can appear once before the reset and
+once after it. ``STATUS`` itself reads 0 after a ring reset.
+
+While ``rst_n`` is asserted the ring answers register accesses and a commit waits until the core
+leaves reset. ``rst_n`` returns the core's received configuration to the reset values, so firmware
+commits again after a core reset and before the next picture starts.
+
+Both resets must be held for at least 200 ns, which covers ten ``ring_clk`` cycles and the
+two-stage synchronizers of both domains. The ring node drops bytes while it is in reset, since the
+ring has no flow control. The first byte of a packet may arrive in the first ``ring_clk`` cycle
+after the ring reset ends, that is in the cycle after the second rising edge of ``ring_clk`` that
+follows the release of ``ring_rst_n``. ``rec_ready`` stays 0 until the core reset ends, and a beat
+may be offered from the first ``clk`` cycle after ``rst_n`` is released.
 
 Host interrupt and status
 -------------------------
@@ -467,6 +480,6 @@ Shared resources
    * - status event in the core in the cycle that it captures a transfer
      - the event goes into the next transfer
    * - read and write of one top-boundary word in one cycle
-     - cannot occur: the top-boundary store is single port, and its one port is given to the filter, then to the pixel writer, then to concealment
+     - cannot occur: each top-boundary store is single port, and its one port is given to the filter first and to concealment's boundary requests in the cycles that are left
    * - read of one working-store word while it is written
      - cannot occur: a slot is written by one unit at a time, and read only after that unit has finished with it

@@ -487,6 +487,41 @@ made only after macroblock (x, y - 1) has been released.
 A side entry holds the block side word in bits 30:0, the class in bits 32:31, intra in bit 33 and
 QP in bits 39:34.
 
+A macroblock's side entries are written to the side-row store when its own filtering starts, after
+its top neighbour's entries have been read, so the entry of column x + 1 is current once
+macroblock (x, y - 1) is released.
+
+Write-out
+~~~~~~~~~
+
+``filter_sequencer`` hands rows to ``pixel_writer`` in two ways. The filtered top-boundary block of
+each band of a macroblock's top edge (rows 12 to 15 of the macroblock above, or chroma rows 6 and 7
+in block rows 2 and 3) is passed when it leaves the filter, and ``pixel_writer`` stages the six
+rows until all eight blocks are in. A release names the slot, and ``pixel_writer`` reads the rows
+that go to the frame store from it. A job with y > 0 is taken only while the staging is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``pw_top_valid``, ``pw_top_chroma``, ``pw_top_part[1:0]``, ``pw_top_block[127:0]``
+     - ``filter_sequencer``
+     - a filtered top-boundary block: luma band, or Cb (parts 0, 1) and Cr (parts 2, 3) band; block row i in bits 32i + 31 to 32i
+   * - ``pw_top_x[6:0]``, ``pw_top_y[6:0]``
+     - ``filter_sequencer``
+     - the macroblock whose top edge is filtered; the rows belong to (x, y - 1)
+   * - ``pw_top_free``
+     - ``pixel_writer``
+     - no top-boundary row is staged
+   * - ``pw_release_valid``, ``pw_release_ready``, ``pw_release_slot[2:0]``, ``pw_release_x[6:0]``, ``pw_release_y[6:0]``, ``pw_release_all``
+     - ``filter_sequencer``
+     - write out the released macroblock (x, y): luma rows 0 to 11 and chroma rows 0 to 5, or every row with ``pw_release_all`` (last macroblock row)
+   * - ``pw_release_done``, ``pw_release_done_slot[2:0]``
+     - ``pixel_writer``
+     - every row of the slot has been read; ``filter_sequencer`` gives this pulse as ``release_valid``
+
 Concealment requests
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -580,6 +615,8 @@ Wrappers
    * - ``reset_sync``
      - ``clk``, ``rst_n``, ``test_mode``, ``rst_n_out``
    * - ``sync_bit``
-     - ``clk``, ``rst_n``, ``d``, ``q``
+     - ``clk``, ``rst_n``, ``d``, ``q``; parameter ``STAGES`` (default 2)
+   * - ``sync_handshake``
+     - ``src_clk``, ``src_rst_n``, ``src_enable``, ``src_send``, ``src_start``, ``src_busy``, ``dst_clk``, ``dst_rst_n``, ``dst_enable``, ``dst_take``. A four-phase request and acknowledge with four synchronizer stages each way. ``src_start`` pulses when a transfer starts, which needs ``src_send`` and ``src_enable``, and the sender loads its held data in that cycle. ``dst_take`` pulses once when the receiver captures it. ``src_enable`` and ``dst_enable`` are 1 while the other side is out of reset, as seen through a ``sync_bit``.
 
 The macro inside each SRAM wrapper is instance ``u_macro``.
