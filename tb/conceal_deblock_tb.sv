@@ -249,13 +249,18 @@ module conceal_deblock_tb;
 
   // status event log: event time, and the time by which it must have reached the ring
   typedef struct {
+    int kind;
     realtime at;
     realtime deadline;
     bit covered;
   } event_t;
-  event_t events [3][$];
+
+  // one queue for every kind, because Verilator 5.046 drops entries pushed into a queue of an unpacked array
+  // through a variable index
+  event_t events [$];
   int reports [5];
   int reports_since_ring_reset [5];
+  int repeats_allowed [5];
   realtime previous_read_may = 0.0;
   realtime last_concealed_start = -1.0;
   realtime start_times [int];
@@ -264,21 +269,28 @@ module conceal_deblock_tb;
     event_t record;
     record.at = $realtime;
     record.deadline = (kind == KIND_DONE) ? $realtime : 1.0e18;
+    record.kind = kind;
     record.covered = 1'b0;
-    events[kind].push_back(record);
+    events.push_back(record);
   endfunction
 
   function automatic void close_event_deadlines();
-    for (int kind = 0; kind < 3; kind++)
-      foreach (events[kind][i])
-        if (events[kind][i].deadline > 1.0e17) events[kind][i].deadline = $realtime;
+    foreach (events[i])
+      if (events[i].deadline > 1.0e17) events[i].deadline = $realtime;
   endfunction
 
-  // a reset may drop events that were still on their way to STATUS
-  function automatic void excuse_events();
-    for (int kind = 0; kind < 3; kind++)
-      foreach (events[kind][i])
-        if (events[kind][i].at <= $realtime) events[kind][i].covered = 1'b1;
+  // a reset may drop events up to the given time that were still on their way to STATUS
+  function automatic void excuse_events(realtime limit);
+    foreach (events[i])
+      if (events[i].at <= limit) events[i].covered = 1'b1;
+  endfunction
+
+  // the transfer that a ring reset cuts short is sent again, so every kind seen so far may be reported once more
+  function automatic void allow_repeats();
+    int counts [5];
+    counts = '{done_count, read_errors_total, write_errors_total, misplaced_flags, lost_accepted};
+    for (int kind = 0; kind < 5; kind++)
+      if (counts[kind] > 0) repeats_allowed[kind]++;
   endfunction
 
   // plusargs and case files
@@ -719,7 +731,7 @@ module conceal_deblock_tb;
       #(RESET_NS);
       rst_n = 1'b1;
       core_reset_release = $realtime;
-      excuse_events();
+      excuse_events($realtime);
       if (both_resets_at_beat) begin
         ring_rst_n = 1'b1;
         end_ring_reset();
@@ -956,26 +968,32 @@ module conceal_deblock_tb;
       bit must, may;
       must = 1'b0;
       may = 1'b0;
-      foreach (events[kind][i]) begin
-        if (!events[kind][i].covered && events[kind][i].deadline + SETTLE_NS <= access) must = 1'b1;
-        if (events[kind][i].at <= latest && events[kind][i].deadline + SETTLE_NS > previous_read_may) may = 1'b1;
-      end
+      foreach (events[i])
+        if (events[i].kind == kind) begin
+          if (!events[i].covered && events[i].deadline + SETTLE_NS <= access) must = 1'b1;
+          if (events[i].at <= latest && events[i].deadline + SETTLE_NS > previous_read_may) may = 1'b1;
+        end
       if (must && !value[kind]) fail($sformatf("STATUS bit %0d missed an event", kind));
       if (value[kind] && !may) fail($sformatf("STATUS bit %0d set with no event", kind));
       if (value[kind])
-        foreach (events[kind][i])
-          if (events[kind][i].at <= latest) events[kind][i].covered = 1'b1;
+        foreach (events[i])
+          if (events[i].kind == kind && events[i].at <= latest) events[i].covered = 1'b1;
     end
     if (value[4] && last_concealed_start < 0) fail("STATUS concealed set with no lost macroblock");
     for (int kind = 0; kind < 5; kind++) begin
       reports[kind] += value[kind];
       reports_since_ring_reset[kind] += value[kind];
     end
-    if (reports[KIND_DONE] > done_count) fail("more picture_done reports than pictures");
-    if (reports[KIND_READ_ERROR] > read_errors_total) fail("more read_error reports than error beats");
-    if (reports[KIND_WRITE_ERROR] > write_errors_total) fail("more write_error reports than error responses");
-    if (reports[KIND_CONCEALED] > lost_accepted) fail("more concealed reports than lost macroblocks");
-    if (reports[KIND_STREAM_ERROR] > misplaced_flags) fail("more stream_error reports than misplaced flags");
+    if (reports[KIND_DONE] > done_count + repeats_allowed[KIND_DONE])
+      fail("more picture_done reports than pictures");
+    if (reports[KIND_READ_ERROR] > read_errors_total + repeats_allowed[KIND_READ_ERROR])
+      fail("more read_error reports than error beats");
+    if (reports[KIND_WRITE_ERROR] > write_errors_total + repeats_allowed[KIND_WRITE_ERROR])
+      fail("more write_error reports than error responses");
+    if (reports[KIND_CONCEALED] > lost_accepted + repeats_allowed[KIND_CONCEALED])
+      fail("more concealed reports than lost macroblocks");
+    if (reports[KIND_STREAM_ERROR] > misplaced_flags + repeats_allowed[KIND_STREAM_ERROR])
+      fail("more stream_error reports than misplaced flags");
     previous_read_may = access;
   endfunction
 
@@ -1004,9 +1022,9 @@ module conceal_deblock_tb;
   function automatic int write_errors_before(realtime moment);
     int count;
     count = 0;
-    foreach (events[KIND_WRITE_ERROR][i])
-      if (events[KIND_WRITE_ERROR][i].at > core_reset_release
-          && events[KIND_WRITE_ERROR][i].deadline + SETTLE_NS <= moment) count++;
+    foreach (events[i])
+      if (events[i].kind == KIND_WRITE_ERROR && events[i].at > core_reset_release
+          && events[i].deadline + SETTLE_NS <= moment) count++;
     return count;
   endfunction
 
@@ -1051,6 +1069,7 @@ module conceal_deblock_tb;
     ring_in_valid = 1'b0;
     ring_rst_n = 1'b0;
     ring_reset_assert = $realtime;
+    allow_repeats();
     #(RESET_NS);
     ring_rst_n = 1'b1;
     end_ring_reset();
@@ -1061,7 +1080,9 @@ module conceal_deblock_tb;
     for (int i = 0; i < 32; i++) staging_image[i] = reset_image[i];
     ring_received.delete();
     for (int kind = 0; kind < 5; kind++) reports_since_ring_reset[kind] = 0;
-    excuse_events();
+
+    // the core keeps events that arrive during the ring reset and sends them afterwards
+    excuse_events(ring_reset_assert);
     if (previous_read_may > ring_reset_assert) previous_read_may = ring_reset_assert;
   endfunction
 
@@ -1127,6 +1148,7 @@ module conceal_deblock_tb;
     ring_rst_n = 1'b1;
     core_reset_release = $realtime;
     end_ring_reset();
+    excuse_events($realtime);
     ring_idle(1);
     ring_check(ADDR_ID);
     ring_check(ADDR_WIDTH);
@@ -1284,9 +1306,8 @@ module conceal_deblock_tb;
     bit concealed_expected, stream_error_expected;
     realtime since;
     since = ring_reset_release > core_reset_release ? ring_reset_release : core_reset_release;
-    for (int kind = 0; kind < 3; kind++)
-      foreach (events[kind][i])
-        if (!events[kind][i].covered) fail($sformatf("STATUS bit %0d never reported an event", kind));
+    foreach (events[i])
+      if (!events[i].covered) fail($sformatf("STATUS bit %0d never reported an event", events[i].kind));
     concealed_expected = 1'b0;
     stream_error_expected = 1'b0;
     for (int p = 0; p < done_count; p++)
