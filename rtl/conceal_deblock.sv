@@ -1,5 +1,5 @@
 module conceal_deblock #(
-  parameter int FILTER_LANES = 4
+  parameter int FILTER_LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -54,14 +54,14 @@ module temporal_conceal (
   output logic         ev_read_error
 );
 
-  // Every request takes one of four contexts, in request order. A context owns 64
-  // entries of the fetch buffer (64 bits each, u_fetch0 the low word, u_fetch1 the
-  // high word): winner rows at 0 to 47, candidate top rows at 48 to 55, candidate
-  // left columns at 56 to 63. T sits in entries 0 and 1 until the winner rows land.
-  // Candidate slot 0 is the left neighbour, 1 the top, 2 the top right, 3 zero.
+  // Requests take four contexts in turn. Context k owns fetch-buffer entries 64k to 64k + 63
+  // (u_fetch0 holds the low word of an entry): winner rows at 0 to 47, candidate top rows at
+  // 48 to 55, candidate left columns at 56 to 63, and T in entries 0 and 1 until the winner
+  // lands. Candidate slot 0 is the left neighbour, 1 the top, 2 the top right, 3 zero.
 
-  localparam logic [1:0] KIND_TOP = 2'd0;
-  localparam logic [1:0] KIND_COL = 2'd1;
+  localparam logic [1:0] EARLY_GROUPS = 2'd2;
+
+  localparam logic [1:0] KIND_CAND = 2'd0;
   localparam logic [1:0] KIND_WIN = 2'd2;
   localparam logic [1:0] KIND_REF = 2'd3;
 
@@ -98,34 +98,24 @@ module temporal_conceal (
   function automatic logic [127:0] extract_row(input logic [127:0] lo, input logic [127:0] hi,
                                                input logic [4:0] shift, input logic fill,
                                                input logic chroma);
-    logic [46:0][7:0] ext;
-    logic [30:0][7:0] by16;
-    logic [22:0][7:0] by8;
-    logic [18:0][7:0] by4;
-    logic [16:0][7:0] by2;
-    logic [15:0][7:0] by1;
+    logic [375:0] ext;
+    logic [247:0] by16;
+    logic [183:0] by8;
+    logic [151:0] by4;
+    logic [135:0] by2;
+    logic [127:0] by1;
     for (int k = 0; k < 16; k++) begin
-      ext[k] = chroma && k[0] ? lo[15:8] : lo[7:0];
-      ext[16 + k] = lo[8*k +: 8];
+      ext[8*k +: 8] = chroma && k[0] ? lo[15:8] : lo[7:0];
+      ext[128 + 8*k +: 8] = lo[8*k +: 8];
     end
     for (int k = 0; k < 15; k++) begin
-      ext[32 + k] = !fill ? hi[8*k +: 8] : chroma && !k[0] ? lo[119:112] : lo[127:120];
+      ext[256 + 8*k +: 8] = !fill ? hi[8*k +: 8] : chroma && !k[0] ? lo[119:112] : lo[127:120];
     end
-    for (int k = 0; k < 31; k++) begin
-      by16[k] = shift[4] ? ext[k + 16] : ext[k];
-    end
-    for (int k = 0; k < 23; k++) begin
-      by8[k] = shift[3] ? by16[k + 8] : by16[k];
-    end
-    for (int k = 0; k < 19; k++) begin
-      by4[k] = shift[2] ? by8[k + 4] : by8[k];
-    end
-    for (int k = 0; k < 17; k++) begin
-      by2[k] = shift[1] ? by4[k + 2] : by4[k];
-    end
-    for (int k = 0; k < 16; k++) begin
-      by1[k] = shift[0] ? by2[k + 1] : by2[k];
-    end
+    by16 = shift[4] ? ext[375:128] : ext[247:0];
+    by8 = shift[3] ? by16[247:64] : by16[183:0];
+    by4 = shift[2] ? by8[183:32] : by8[151:0];
+    by2 = shift[1] ? by4[151:16] : by4[135:0];
+    by1 = shift[0] ? by2[135:8] : by2[127:0];
     return by1;
   endfunction
 
@@ -136,27 +126,27 @@ module temporal_conceal (
   assign height_m1 = pic_height_mb - 7'd1;
 
   // context state
-  logic [3:0]         ctx_alloc;
-  logic [3:0][2:0]    ctx_slot;
-  logic [3:0][6:0]    ctx_x;
-  logic [3:0][6:0]    ctx_y;
-  logic [3:0][5:0]    ctx_qp;
-  logic [3:0]         ctx_has_top;
-  logic [3:0]         ctx_has_left;
-  logic [3:0][2:0]    ctx_left_slot;
-  logic [3:0]         ctx_left_prev;
-  logic [3:0][3:1]    ctx_cand;
-  logic [3:0][25:0]   ctx_top_vec;
-  logic [3:0][25:0]   ctx_right_vec;
-  logic [3:0]         ctx_left_known;
-  logic [3:0]         ctx_left_offer;
-  logic [3:0]         ctx_left_final;
-  logic [3:0][25:0]   ctx_left_vec;
-  logic [3:0][1:0]    ctx_left_alias;
-  logic [3:0][3:0]    ctx_failed;
-  logic [3:0]         ctx_early_done;
-  logic [3:0]         ctx_left_done;
-  logic [3:0][4:0]    ctx_pending;
+  logic [3:0]          ctx_alloc;
+  logic [2:0]          ctx_slot [4];
+  logic [6:0]          ctx_x [4];
+  logic [6:0]          ctx_y [4];
+  logic [5:0]          ctx_qp [4];
+  logic [3:0]          ctx_has_top;
+  logic [3:0]          ctx_has_left;
+  logic [2:0]          ctx_left_slot [4];
+  logic [3:0]          ctx_left_prev;
+  logic [3:1]          ctx_cand [4];
+  logic [25:0]         ctx_top_vec [4];
+  logic [25:0]         ctx_right_vec [4];
+  logic [3:0]          ctx_left_known;
+  logic [3:0]          ctx_left_offer;
+  logic [3:0]          ctx_left_final;
+  logic [25:0]         ctx_left_vec [4];
+  logic [1:0]          ctx_left_alias [4];
+  logic [3:0]          ctx_failed [4];
+  logic [3:0]          ctx_early_done;
+  logic [3:0]          ctx_left_done;
+  logic [4:0]          ctx_pending [4];
 
   logic [1:0] alloc_ptr;
   logic [1:0] b_ptr;
@@ -185,11 +175,16 @@ module temporal_conceal (
   assign accept_cand[2] = tp_req_right_offer && !(tp_req_top_offer && accept_right_round == accept_top_round);
   assign accept_cand[3] = !(tp_req_top_offer && accept_top_round == 24'd0) && !(tp_req_right_offer && accept_right_round == 24'd0);
 
+  // nothing is accepted while in reset
+  logic running;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running <= 1'b0;
       req_wait_q <= 1'b0;
       alloc_ptr <= 2'd0;
     end else begin
+      running <= 1'b1;
       req_wait_q <= tp_req_valid && !tp_req_ready;
       if (accept) begin
         alloc_ptr <= alloc_ptr + 2'd1;
@@ -220,16 +215,14 @@ module temporal_conceal (
 
   logic [1:0]  l_state;
   logic [1:0]  l_ptr;
-  logic [2:0]  l_group;
-  logic [1:0]  l_read;
+  logic [4:0]  l_read;
   logic        spec_ok;
   logic [1:0]  alias_slot;
   logic        l_finish;
 
   logic [1:0]  e_ptr;
   logic [1:0]  e_slot;
-  logic [2:0]  e_group;
-  logic [1:0]  e_read;
+  logic [4:0]  e_read;
   logic        e_skip;
   logic        e_finish;
 
@@ -243,11 +236,13 @@ module temporal_conceal (
       ctx_left_known <= '0;
       ctx_left_offer <= '0;
       ctx_left_final <= '0;
-      ctx_left_alias <= '0;
-      ctx_failed <= '0;
       ctx_early_done <= '0;
       ctx_left_done <= '0;
-      ctx_cand <= '0;
+      for (int k = 0; k < 4; k++) begin
+        ctx_left_alias[k] <= 2'd0;
+        ctx_failed[k] <= 4'd0;
+        ctx_cand[k] <= 3'd0;
+      end
       ctx_has_top <= '0;
       ctx_has_left <= '0;
       ctx_left_prev <= '0;
@@ -348,7 +343,7 @@ module temporal_conceal (
                    && b_ptr + 2'd1 == l_ptr
                    && b_state == B_COPY;
 
-  // issue pipeline handshake, defined further down
+  // issue handshake
   logic       issue_adv;
   logic [1:0] lock_src;
   logic [1:0] pick_src;
@@ -361,7 +356,7 @@ module temporal_conceal (
   logic       e_last_group;
 
   assign l_has = l_state == LS_ISSUE;
-  assign l_last = l_group == 3'd4 && l_read == 2'd3;
+  assign l_last = l_read == 5'd16;
 
   always_comb begin
     l_finish = 1'b0;
@@ -391,8 +386,7 @@ module temporal_conceal (
     if (!rst_n) begin
       l_state <= LS_WAIT;
       l_ptr <= 2'd0;
-      l_group <= 3'd0;
-      l_read <= 2'd0;
+      l_read <= 5'd0;
     end else begin
       case (l_state)
         LS_WAIT: begin
@@ -407,17 +401,11 @@ module temporal_conceal (
           end else begin
             l_state <= LS_WAIT;
           end
-          l_group <= 3'd0;
-          l_read <= 2'd0;
+          l_read <= 5'd0;
         end
         LS_ISSUE: begin
           if (issue_adv && pick_src == SRC_LEFT) begin
-            if (l_group == 3'd0 || l_read == 2'd3) begin
-              l_group <= l_group + 3'd1;
-              l_read <= 2'd0;
-            end else begin
-              l_read <= l_read + 2'd1;
-            end
+            l_read <= l_read + 5'd1;
             if (l_last) begin
               l_state <= LS_WAIT;
             end
@@ -434,21 +422,26 @@ module temporal_conceal (
   end
 
   // early stream: top, top-right and zero candidates, in request order
-  assign e_has = ctx_alloc[e_ptr] && !ctx_early_done[e_ptr] && ctx_cand[e_ptr][e_slot];
+  // Early reads of later contexts are limited to EARLY_GROUPS candidates in flight, so that
+  // they never hold all 32 read slots when the next winner and left candidate go out.
+  logic [1:0] early_out;
+  logic       early_start;
+  logic       early_land;
+
+  assign e_has = ctx_alloc[e_ptr] && !ctx_early_done[e_ptr] && ctx_cand[e_ptr][e_slot]
+                 && (e_ptr == b_ptr || early_out < EARLY_GROUPS);
   assign e_skip = ctx_alloc[e_ptr] && !ctx_early_done[e_ptr] && !ctx_cand[e_ptr][e_slot];
-  assign e_last_group = e_group == 3'd4 && e_read == 2'd3;
+  assign e_last_group = e_read == 5'd16;
   assign e_finish = e_slot == 2'd3 && (e_skip || (issue_adv && pick_src == SRC_EARLY && e_last_group));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_ptr <= 2'd0;
       e_slot <= 2'd1;
-      e_group <= 3'd0;
-      e_read <= 2'd0;
+      e_read <= 5'd0;
     end else begin
       if (e_skip || (issue_adv && pick_src == SRC_EARLY && e_last_group)) begin
-        e_group <= 3'd0;
-        e_read <= 2'd0;
+        e_read <= 5'd0;
         if (e_slot == 2'd3) begin
           e_slot <= 2'd1;
           e_ptr <= e_ptr + 2'd1;
@@ -456,13 +449,18 @@ module temporal_conceal (
           e_slot <= e_slot + 2'd1;
         end
       end else if (issue_adv && pick_src == SRC_EARLY) begin
-        if (e_group == 3'd0 || e_read == 2'd3) begin
-          e_group <= e_group + 3'd1;
-          e_read <= 2'd0;
-        end else begin
-          e_read <= e_read + 2'd1;
-        end
+        e_read <= e_read + 5'd1;
       end
+    end
+  end
+
+  assign early_start = issue_adv && pick_src == SRC_EARLY && e_read == 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_out <= 2'd0;
+    end else begin
+      early_out <= early_out + {1'b0, early_start} - {1'b0, early_land};
     end
   end
 
@@ -490,8 +488,8 @@ module temporal_conceal (
     end
   end
 
-  // read selection: winner rows, then left candidates, then early candidates.
-  // A column group of four reads is issued back to back, so that its bytes land together.
+  // read selection: winner rows, then left candidates, then early candidates. The 17 reads
+  // of a candidate go out back to back, so that its beats land as one group.
   logic       pick_valid;
   logic [1:0] pick_ctx;
   logic [1:0] pick_ci;
@@ -499,6 +497,7 @@ module temporal_conceal (
   logic [3:0] pick_row;
   logic [1:0] pick_kind;
   logic [4:0] pick_index;
+  logic       pick_col;
 
   always_comb begin
     pick_src = SRC_NONE;
@@ -519,7 +518,8 @@ module temporal_conceal (
     pick_ci = e_slot;
     pick_chroma = 1'b0;
     pick_row = 4'd0;
-    pick_kind = KIND_TOP;
+    pick_kind = KIND_CAND;
+    pick_col = 1'b0;
     pick_index = 5'd0;
     pick_group_start = 1'b0;
     case (pick_src)
@@ -534,18 +534,18 @@ module temporal_conceal (
       SRC_LEFT: begin
         pick_ctx = l_ptr;
         pick_ci = 2'd0;
-        pick_row = l_group == 3'd0 ? 4'd0 : {l_group[1:0] - 2'd1, l_read};
-        pick_kind = l_group == 3'd0 ? KIND_TOP : KIND_COL;
-        pick_index = l_group == 3'd0 ? 5'd0 : {3'b000, l_group[1:0] - 2'd1};
-        pick_group_start = l_group == 3'd0 || l_read == 2'd0;
+        pick_row = l_read == 5'd0 ? 4'd0 : 4'(l_read - 5'd1);
+        pick_col = l_read != 5'd0;
+        pick_index = 5'd0;
+        pick_group_start = l_read == 5'd0;
       end
       SRC_EARLY: begin
         pick_ctx = e_ptr;
         pick_ci = e_slot;
-        pick_row = e_group == 3'd0 ? 4'd0 : {e_group[1:0] - 2'd1, e_read};
-        pick_kind = e_group == 3'd0 ? KIND_TOP : KIND_COL;
-        pick_index = e_group == 3'd0 ? {3'b000, e_slot} : {1'b0, e_slot, e_group[1:0] - 2'd1};
-        pick_group_start = e_group == 3'd0 || e_read == 2'd0;
+        pick_row = e_read == 5'd0 ? 4'd0 : 4'(e_read - 5'd1);
+        pick_col = e_read != 5'd0;
+        pick_index = {3'b000, e_slot};
+        pick_group_start = e_read == 5'd0;
       end
       default: begin
         pick_valid = 1'b0;
@@ -557,9 +557,9 @@ module temporal_conceal (
     if (!rst_n) begin
       lock_src <= SRC_NONE;
     end else if (issue_adv) begin
-      if (pick_src == SRC_LEFT && l_group != 3'd0 && l_read != 2'd3) begin
+      if (pick_src == SRC_LEFT && !l_last) begin
         lock_src <= SRC_LEFT;
-      end else if (pick_src == SRC_EARLY && e_group != 3'd0 && e_read != 2'd3) begin
+      end else if (pick_src == SRC_EARLY && !e_last_group) begin
         lock_src <= SRC_EARLY;
       end else begin
         lock_src <= SRC_NONE;
@@ -574,47 +574,37 @@ module temporal_conceal (
   logic        s1_chroma;
   logic        s1_col;
   logic [3:0]  s1_row;
-  logic [8:0]  s1_tag;
+  logic [9:0]  s1_tag;
 
   logic        s2_valid;
   logic        s2_chroma;
   logic        s2_col;
-  logic [3:0]  s2_row;
-  logic [8:0]  s2_tag;
-  logic [12:0] s2_vx;
-  logic [10:0] s2_vy;
-  logic [6:0]  s2_x;
-  logic [6:0]  s2_y;
+  logic [9:0]  s2_tag;
+  logic [13:0] s2_x0;
+  logic [12:0] s2_y0;
 
   logic        s3_valid;
   logic        s3_chroma;
-  logic        s3_col;
-  logic [8:0]  s3_tag;
-  logic [13:0] s3_x0;
-  logic [12:0] s3_y0;
+  logic [9:0]  s3_tag;
+  logic [10:0] s3_line;
+  logic [6:0]  s3_beat;
+  logic [4:0]  s3_shift;
+  logic        s3_fill;
+  logic        s3_two;
 
   logic        s4_valid;
   logic        s4_chroma;
-  logic [8:0]  s4_tag;
-  logic [10:0] s4_line;
+  logic [16:0] s4_tag;
+  logic [16:0] s4_prod_lo;
+  logic [16:0] s4_prod_hi;
   logic [6:0]  s4_beat;
-  logic [4:0]  s4_shift;
-  logic        s4_fill;
   logic        s4_two;
-
-  logic        s5_valid;
-  logic        s5_chroma;
-  logic [15:0] s5_tag;
-  logic [16:0] s5_prod_lo;
-  logic [16:0] s5_prod_hi;
-  logic [6:0]  s5_beat;
-  logic        s5_two;
 
   logic        out_valid;
   logic [27:0] out_addr;
   logic        out_two;
   logic        out_second;
-  logic [15:0] out_tag;
+  logic [16:0] out_tag;
 
   logic [25:0] s1_vec;
   logic [23:0] s1_round;
@@ -622,64 +612,72 @@ module temporal_conceal (
   assign s1_vec = cand_vec(s1_ctx, s1_ci);
   assign s1_round = round_vec(s1_vec);
 
-  logic [13:0] s2_x_base;
-  logic [12:0] s2_y_base;
+  logic [12:0] pos_vx;
+  logic [10:0] pos_vy;
+  logic [6:0]  pos_x;
+  logic [6:0]  pos_y;
+  logic [13:0] pos_x_base;
+  logic [12:0] pos_y_base;
 
-  assign s2_x_base = s2_chroma ? {4'b0000, s2_x, 3'b000} : {3'b000, s2_x, 4'b0000};
-  assign s2_y_base = s2_chroma ? {3'b000, s2_y, s2_row[2:0]} : {2'b00, s2_y, s2_row};
+  assign pos_vx = s1_chroma ? {s1_round[12], s1_round[12:1]} : s1_round[12:0];
+  assign pos_vy = s1_chroma ? {s1_round[23], s1_round[23:14]} : s1_round[23:13];
+  assign pos_x = ctx_x[s1_ctx];
+  assign pos_y = ctx_y[s1_ctx];
+  assign pos_x_base = s1_chroma ? {4'b0000, pos_x, 3'b000} : {3'b000, pos_x, 4'b0000};
+  assign pos_y_base = s1_chroma ? {3'b000, pos_y, s1_row[2:0]} : {2'b00, pos_y, s1_row};
 
   // clamp to the plane: luma is 16W x 16H pixels in W beats a line, chroma 8W x 8H pairs
-  logic [10:0] s3_x_max;
-  logic [10:0] s3_y_max;
-  logic        s3_x_neg;
-  logic        s3_x_over;
-  logic        s3_x_near;
-  logic [6:0]  s3_beat_in;
-  logic [2:0]  s3_offset;
-  logic        s3_offset_odd;
-  logic        s3_last_beat;
-  logic [6:0]  s3_beat;
-  logic [4:0]  s3_shift;
-  logic        s3_fill;
-  logic        s3_two;
-  logic [10:0] s3_line;
+  logic [10:0] s2_x_max;
+  logic [10:0] s2_y_max;
+  logic        s2_x_neg;
+  logic        s2_x_over;
+  logic        s2_x_near;
+  logic [6:0]  s2_beat_in;
+  logic [2:0]  s2_offset;
+  logic        s2_offset_odd;
+  logic        s2_last_beat;
+  logic [6:0]  s2_beat;
+  logic [4:0]  s2_shift;
+  logic        s2_fill;
+  logic        s2_two;
+  logic [10:0] s2_line;
 
-  assign s3_x_max = s3_chroma ? {1'b0, width_m1, 3'h7} : {width_m1, 4'hf};
-  assign s3_y_max = s3_chroma ? {1'b0, height_m1, 3'h7} : {height_m1, 4'hf};
-  assign s3_x_neg = s3_x0[13];
-  assign s3_x_over = !s3_x_neg && s3_x0[12:0] > {2'b00, s3_x_max};
-  assign s3_x_near = s3_chroma ? &s3_x0[13:3] : &s3_x0[13:4];
-  assign s3_beat_in = s3_chroma ? s3_x0[9:3] : s3_x0[10:4];
-  assign s3_offset = s3_chroma ? s3_x0[2:0] : s3_x0[3:1];
-  assign s3_offset_odd = !s3_chroma && s3_x0[0];
-  assign s3_last_beat = s3_beat_in == width_m1;
+  assign s2_x_max = s2_chroma ? {1'b0, width_m1, 3'h7} : {width_m1, 4'hf};
+  assign s2_y_max = s2_chroma ? {1'b0, height_m1, 3'h7} : {height_m1, 4'hf};
+  assign s2_x_neg = s2_x0[13];
+  assign s2_x_over = !s2_x_neg && s2_x0[12:0] > {2'b00, s2_x_max};
+  assign s2_x_near = s2_chroma ? &s2_x0[13:3] : &s2_x0[13:4];
+  assign s2_beat_in = s2_chroma ? s2_x0[9:3] : s2_x0[10:4];
+  assign s2_offset = s2_chroma ? s2_x0[2:0] : s2_x0[3:1];
+  assign s2_offset_odd = !s2_chroma && s2_x0[0];
+  assign s2_last_beat = s2_beat_in == width_m1;
 
   always_comb begin
-    if (s3_x_neg) begin
-      s3_beat = 7'd0;
-      s3_shift = s3_x_near ? {1'b0, s3_offset, s3_offset_odd} : 5'd0;
-      s3_fill = 1'b0;
-      s3_two = 1'b0;
-    end else if (s3_x_over) begin
-      s3_beat = width_m1;
-      s3_shift = s3_chroma ? 5'd30 : 5'd31;
-      s3_fill = 1'b1;
-      s3_two = 1'b0;
+    if (s2_x_neg) begin
+      s2_beat = 7'd0;
+      s2_shift = s2_x_near ? {1'b0, s2_offset, s2_offset_odd} : 5'd0;
+      s2_fill = 1'b0;
+      s2_two = 1'b0;
+    end else if (s2_x_over) begin
+      s2_beat = width_m1;
+      s2_shift = s2_chroma ? 5'd30 : 5'd31;
+      s2_fill = 1'b1;
+      s2_two = 1'b0;
     end else begin
-      s3_beat = s3_beat_in;
-      s3_shift = {1'b1, s3_offset, s3_offset_odd};
-      s3_fill = s3_last_beat;
-      s3_two = !s3_col && !s3_last_beat && (s3_offset != 3'd0 || s3_offset_odd);
+      s2_beat = s2_beat_in;
+      s2_shift = {1'b1, s2_offset, s2_offset_odd};
+      s2_fill = s2_last_beat;
+      s2_two = !s2_col && !s2_last_beat && (s2_offset != 3'd0 || s2_offset_odd);
     end
   end
 
   always_comb begin
-    if (s3_y0[12]) begin
-      s3_line = 11'd0;
-    end else if (s3_y0[11:0] > {1'b0, s3_y_max}) begin
-      s3_line = s3_y_max;
+    if (s2_y0[12]) begin
+      s2_line = 11'd0;
+    end else if (s2_y0[11:0] > {1'b0, s2_y_max}) begin
+      s2_line = s2_y_max;
     end else begin
-      s3_line = s3_y0[10:0];
+      s2_line = s2_y0[10:0];
     end
   end
 
@@ -691,9 +689,9 @@ module temporal_conceal (
 
   assign out_cross = &out_addr[7:0];
   assign out_split = out_two && out_cross && !out_second;
-  assign rd_req_valid = out_valid && fifo_room;
+  assign rd_req_valid = out_valid && (fifo_room || !out_tag[16] || out_second);
   assign rd_req_addr = out_addr;
-  assign rd_req_two = out_two && !out_cross && !out_second;
+  assign rd_req_two = out_valid && out_two && !out_cross && !out_second;
   assign rd_req_take = rd_req_valid && rd_req_ready;
   assign issue_adv = !out_valid || (rd_req_take && !out_split);
 
@@ -703,18 +701,18 @@ module temporal_conceal (
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
       out_valid <= 1'b0;
       out_second <= 1'b0;
+      out_two <= 1'b0;
     end else begin
       if (issue_adv) begin
         s1_valid <= pick_valid;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
         s4_valid <= s3_valid;
-        s5_valid <= s4_valid;
-        out_valid <= s5_valid;
+        out_valid <= s4_valid;
         out_second <= 1'b0;
+        out_two <= s4_two;
       end else if (rd_req_take) begin
         out_second <= 1'b1;
       end
@@ -726,86 +724,84 @@ module temporal_conceal (
       s1_ctx <= pick_ctx;
       s1_ci <= pick_ci;
       s1_chroma <= pick_chroma;
-      s1_col <= pick_kind == KIND_COL;
+      s1_col <= pick_col;
       s1_row <= pick_row;
-      s1_tag <= {pick_ctx, pick_kind, pick_index};
+      s1_tag <= {pick_src == SRC_WIN || pick_group_start, pick_ctx, pick_kind, pick_index};
 
       s2_chroma <= s1_chroma;
       s2_col <= s1_col;
-      s2_row <= s1_row;
       s2_tag <= s1_tag;
-      s2_vx <= s1_chroma ? {s1_round[12], s1_round[12:1]} : s1_round[12:0];
-      s2_vy <= s1_chroma ? {s1_round[23], s1_round[23:14]} : s1_round[23:13];
-      s2_x <= ctx_x[s1_ctx];
-      s2_y <= ctx_y[s1_ctx];
+      s2_x0 <= pos_x_base + {pos_vx[12], pos_vx};
+      s2_y0 <= pos_y_base + {{2{pos_vy[10]}}, pos_vy};
 
       s3_chroma <= s2_chroma;
-      s3_col <= s2_col;
       s3_tag <= s2_tag;
-      s3_x0 <= s2_x_base + {s2_vx[12], s2_vx};
-      s3_y0 <= s2_y_base + {{2{s2_vy[10]}}, s2_vy};
+      s3_line <= s2_line;
+      s3_beat <= s2_beat;
+      s3_shift <= s2_shift;
+      s3_fill <= s2_fill;
+      s3_two <= s2_two;
 
       s4_chroma <= s3_chroma;
-      s4_tag <= s3_tag;
-      s4_line <= s3_line;
+      s4_tag <= {s3_tag, s3_shift, s3_fill, s3_two};
+      s4_prod_lo <= s3_line * pic_stride[9:4];
+      s4_prod_hi <= s3_line * pic_stride[15:10];
       s4_beat <= s3_beat;
-      s4_shift <= s3_shift;
-      s4_fill <= s3_fill;
       s4_two <= s3_two;
 
-      s5_chroma <= s4_chroma;
-      s5_tag <= {s4_tag, s4_shift, s4_fill, s4_two};
-      s5_prod_lo <= s4_line * pic_stride[9:4];
-      s5_prod_hi <= s4_line * pic_stride[15:10];
-      s5_beat <= s4_beat;
-      s5_two <= s4_two;
-
-      out_addr <= (s5_chroma ? pic_ref_chroma : pic_ref_luma)
-                  + {11'd0, s5_prod_lo}
-                  + {5'd0, s5_prod_hi, 6'd0}
-                  + {21'd0, s5_beat};
-      out_two <= s5_two;
-      out_tag <= s5_tag;
+      out_addr <= (s4_chroma ? pic_ref_chroma : pic_ref_luma)
+                  + {11'd0, s4_prod_lo}
+                  + {5'd0, s4_prod_hi, 6'd0}
+                  + {21'd0, s4_beat};
+      out_tag <= s4_tag;
     end else if (rd_req_take) begin
       out_addr <= out_addr + 28'd1;
     end
   end
 
-  // outstanding reads and their landing tags: {ctx, kind, index, shift, fill, two}
-  logic [31:0][15:0] fifo_mem;
-  logic [4:0]        fifo_wr;
-  logic [4:0]        fifo_rd;
-  logic [5:0]        fifo_count;
+  // landing tags {ctx, kind, index, shift, fill, two} of the read groups in flight: one for
+  // each winner row and one for each candidate's 17 reads
+  logic [15:0]       fifo_mem [16];
+  logic [3:0]        fifo_wr;
+  logic [3:0]        fifo_rd;
+  logic [4:0]        fifo_count;
+  logic              fifo_push;
   logic              fifo_pop;
   logic [15:0]       head_tag;
 
-  assign fifo_room = !fifo_count[5];
+  assign fifo_room = !fifo_count[4];
+  assign fifo_push = rd_req_take && out_tag[16] && !out_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_wr <= 5'd0;
-      fifo_rd <= 5'd0;
-      fifo_count <= 6'd0;
+      fifo_wr <= 4'd0;
+      fifo_rd <= 4'd0;
+      fifo_count <= 5'd0;
     end else begin
-      if (rd_req_take) begin
-        fifo_wr <= fifo_wr + 5'd1;
+      if (fifo_push) begin
+        fifo_wr <= fifo_wr + 4'd1;
       end
       if (fifo_pop) begin
-        fifo_rd <= fifo_rd + 5'd1;
+        fifo_rd <= fifo_rd + 4'd1;
       end
-      fifo_count <= fifo_count + {5'd0, rd_req_take} - {5'd0, fifo_pop};
+      fifo_count <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_mem[fifo_wr] <= out_tag[15:0];
     end
   end
 
   // the head is kept in its own register, so that extraction starts from a flop
-  always_ff @(posedge clk) begin
-    if (rd_req_take) begin
-      fifo_mem[fifo_wr] <= out_tag;
-    end
-    if (rd_req_take && (fifo_count == 6'd0 || (fifo_count == 6'd1 && fifo_pop))) begin
-      head_tag <= out_tag;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_tag <= 16'd0;
+    end else if (fifo_push && (fifo_count == 5'd0 || (fifo_count == 5'd1 && fifo_pop))) begin
+      head_tag <= out_tag[15:0];
     end else if (fifo_pop) begin
-      head_tag <= fifo_mem[fifo_rd + 5'd1];
+      head_tag <= fifo_mem[fifo_rd + 4'd1];
     end
   end
 
@@ -823,7 +819,10 @@ module temporal_conceal (
   logic         land_second;
   logic [127:0] held_data;
   logic [127:0] land_row;
-  logic [1:0]   col_count;
+  logic         cand_col;
+  logic [3:0]   col_count;
+  logic         land_col;
+  logic         group_end;
   logic [23:0]  col_bytes;
   logic [5:0]   land_entry;
   logic         t_turn;
@@ -835,27 +834,29 @@ module temporal_conceal (
   logic [1:0]   wq_ctx;
 
   assign {land_ctx, land_kind, land_index, land_shift, land_fill, land_two} = head_tag;
-  assign land_hold = land_kind != KIND_COL && land_two && !land_second;
-  assign land_write = land_kind == KIND_COL ? col_count == 2'd3 : !land_hold;
+  assign land_col = land_kind == KIND_CAND && cand_col;
+  assign land_hold = !land_col && land_two && !land_second;
+  assign land_write = land_col ? col_count[1:0] == 2'd3 : !land_hold;
+  assign group_end = land_col ? col_count == 4'd15 : land_kind == KIND_WIN && !land_hold;
 
   // T takes the write port once its request has waited a cycle, so that landing cannot starve it
-  assign t_turn = !ctx_alloc[alloc_ptr] && !wq_valid && (req_wait_q || fifo_count == 6'd0 || !land_write);
-  assign tp_req_ready = t_turn;
-  assign rd_data_ready = !land_write || (!wq_valid && !t_turn);
+  assign t_turn = !ctx_alloc[alloc_ptr] && !wq_valid && (req_wait_q || fifo_count == 5'd0 || !land_write);
+  assign tp_req_ready = running && t_turn;
+  assign rd_data_ready = running && (!land_write || (!wq_valid && !t_turn));
   assign land = rd_data_valid && rd_data_ready;
-  assign fifo_pop = land && rd_data_last;
+  assign fifo_pop = land && group_end;
+  assign early_land = fifo_pop && land_kind == KIND_CAND && land_index[1:0] != 2'd0;
 
-  assign land_row = extract_row(land_two ? held_data : rd_data, rd_data, land_shift, land_fill,
+  assign land_row = extract_row(land_second ? held_data : rd_data, rd_data, land_shift, land_fill,
                                 land_kind == KIND_WIN && land_index[4]);
 
   assign land_fail = land && rd_data_error && land_kind != KIND_WIN;
   assign land_fail_ctx = land_ctx;
-  assign land_fail_slot = land_kind == KIND_TOP ? land_index[1:0] : land_index[3:2];
+  assign land_fail_slot = land_index[1:0];
 
   always_comb begin
     case (land_kind)
-      KIND_TOP: land_entry = {3'b110, land_index[1:0], 1'b0};
-      KIND_COL: land_entry = {3'b111, land_index[3:2], land_index[1]};
+      KIND_CAND: land_entry = {2'b11, cand_col, land_index[1:0], cand_col && col_count[3]};
       default: land_entry = {land_index, 1'b0};
     endcase
   end
@@ -863,18 +864,22 @@ module temporal_conceal (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       land_second <= 1'b0;
-      col_count <= 2'd0;
+      col_count <= 4'd0;
+      cand_col <= 1'b0;
       wq_valid <= 1'b0;
       ev_read_error <= 1'b0;
     end else begin
       ev_read_error <= land && rd_data_error;
-      if (land && land_kind == KIND_COL) begin
-        col_count <= col_count + 2'd1;
+      if (land && land_col) begin
+        col_count <= col_count + 4'd1;
       end
-      if (land && land_kind != KIND_COL) begin
+      if (land && !land_col) begin
         land_second <= land_hold;
       end
-      wq_valid <= accept || (land && land_write && land_kind != KIND_COL);
+      if (land && land_kind == KIND_CAND) begin
+        cand_col <= land_col ? !group_end : !land_hold;
+      end
+      wq_valid <= accept || (land && land_write && !land_col);
     end
   end
 
@@ -882,7 +887,7 @@ module temporal_conceal (
     if (land && land_hold) begin
       held_data <= rd_data;
     end
-    if (land && land_kind == KIND_COL) begin
+    if (land && land_col) begin
       col_bytes[8*col_count[1:0] +: 8] <= land_row[7:0];
     end
     if (accept) begin
@@ -910,7 +915,7 @@ module temporal_conceal (
   logic [31:0] fetch_rdata1;
   logic        col_write;
 
-  assign col_write = land && land_write && land_kind == KIND_COL;
+  assign col_write = land && land_write && land_col;
 
   always_comb begin
     fetch_we0 = 1'b0;
@@ -931,8 +936,8 @@ module temporal_conceal (
       fetch_wdata0 = tp_req_top_luma[31:0];
       fetch_wdata1 = tp_req_top_luma[63:32];
     end else if (col_write) begin
-      fetch_we0 = !land_index[0];
-      fetch_we1 = land_index[0];
+      fetch_we0 = !col_count[2];
+      fetch_we1 = col_count[2];
       fetch_wdata0 = {land_row[7:0], col_bytes};
       fetch_wdata1 = {land_row[7:0], col_bytes};
     end else if (land && land_write) begin
@@ -967,12 +972,14 @@ module temporal_conceal (
   logic [4:0] rows_landed;
   logic       w_failed;
 
-  assign written = (wq_valid && wq_kind != KIND_WIN) || col_write;
+  assign written = (wq_valid && wq_kind == KIND_REF) || (land && group_end && land_kind == KIND_CAND);
   assign written_ctx = wq_valid ? wq_ctx : land_ctx;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_pending <= '0;
+      for (int k = 0; k < 4; k++) begin
+        ctx_pending[k] <= 5'd0;
+      end
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (accept && alloc_ptr == 2'(k)) begin
@@ -1073,6 +1080,10 @@ module temporal_conceal (
   logic       copy_replay;
   logic       copy_load;
 
+  // Copy items run as group 6 (four side words and the macroblock word), then groups 0 to 5
+  // of four rows, luma then chroma, each closed at item 8 by its right-column word. An item
+  // whose write finds the port taken is read again with everything behind it, because the
+  // buffer read cannot be held.
   assign copy_item = c_group != 3'd7;
   assign copy_row_item = c_group != 3'd6 && c_idx != 4'd8;
   assign copy_ready = !copy_row_item || rows_landed > {c_group, c_idx[2:1]};
@@ -1127,14 +1138,14 @@ module temporal_conceal (
   logic            ad_valid;
   logic            ad_use;
   logic [1:0]      ad_ci;
-  logic [7:0][7:0] ad_q;
+  logic [63:0]     ad_q;
   logic [7:0]      ad_neg;
   logic            sum_valid;
   logic            sum_use;
   logic [1:0]      sum_ci;
   logic [9:0]      sum_a;
   logic [9:0]      sum_b;
-  logic [3:0][12:0] acc;
+  logic [12:0]     acc [4];
   logic            best_valid;
   logic [1:0]      best_ci;
   logic [12:0]     best_cost;
@@ -1160,17 +1171,19 @@ module temporal_conceal (
     for (int i = 0; i < 8; i++) begin
       logic [8:0] diff;
       diff = {1'b0, rd_pair[8*i +: 8]} - {1'b0, edge_q[8*i +: 8]};
-      ad_q[i] <= diff[7:0] ^ {8{diff[8]}};
+      ad_q[8*i +: 8] <= diff[7:0] ^ {8{diff[8]}};
       ad_neg[i] <= diff[8];
     end
     sum_use <= ad_use;
     sum_ci <= ad_ci;
-    sum_a <= {2'b00, ad_q[0]} + {2'b00, ad_q[1]} + {2'b00, ad_q[2]} + {2'b00, ad_q[3]}
+    sum_a <= {2'b00, ad_q[7:0]} + {2'b00, ad_q[15:8]} + {2'b00, ad_q[23:16]} + {2'b00, ad_q[31:24]}
              + {9'd0, ad_neg[0]} + {9'd0, ad_neg[1]} + {9'd0, ad_neg[2]} + {9'd0, ad_neg[3]};
-    sum_b <= {2'b00, ad_q[4]} + {2'b00, ad_q[5]} + {2'b00, ad_q[6]} + {2'b00, ad_q[7]}
+    sum_b <= {2'b00, ad_q[39:32]} + {2'b00, ad_q[47:40]} + {2'b00, ad_q[55:48]} + {2'b00, ad_q[63:56]}
              + {9'd0, ad_neg[4]} + {9'd0, ad_neg[5]} + {9'd0, ad_neg[6]} + {9'd0, ad_neg[7]};
     if (b_state == B_WAIT) begin
-      acc <= '0;
+      for (int k = 0; k < 4; k++) begin
+        acc[k] <= 13'd0;
+      end
     end else if (sum_valid && sum_use) begin
       acc[sum_ci] <= acc[sum_ci] + {3'd0, sum_a} + {3'd0, sum_b};
     end
