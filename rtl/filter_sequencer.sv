@@ -833,10 +833,14 @@ module filter_sequencer #(
 
   always_ff @(posedge clk) begin
     if (tb_return[2]) begin
-      tb_rsp_luma[32*tb_return_index[2] +: 32] <= luma1_read_data[63:32];
-      for (int k = 0; k < 4; k++)
-        tb_rsp_chroma[8*(8*tb_return_index[2][0] + 2*k + tb_return_index[2][1]) +: 8]
-          <= chroma_read_data[32 + 8*k +: 8];
+      // constant part selects only: Yosys loses variable part-select writes
+      for (int p = 0; p < 4; p++) begin
+        if (tb_return_index[2] == 2'(p)) begin
+          tb_rsp_luma[32*p +: 32] <= luma1_read_data[63:32];
+          for (int k = 0; k < 4; k++)
+            tb_rsp_chroma[8*(8*(p % 2) + 2*k + p / 2) +: 8] <= chroma_read_data[32 + 8*k +: 8];
+        end
+      end
       if (tb_return_index[2] == 2'd0)
         tb_rsp_side_top <= side_read_data[39:0];
       if (tb_return_index[2] == 2'd1)

@@ -257,14 +257,17 @@ module pixel_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (top_valid && !top_chroma) begin
-      for (int i = 0; i < 4; i++)
-        top_rows[i][32*top_part +: 32] <= top_block[32*i +: 32];
-    end
-    if (top_valid && top_chroma) begin
-      for (int i = 0; i < 2; i++) begin
-        for (int k = 0; k < 4; k++)
-          top_rows[4 + i][8*(8*top_part[0] + 2*k + top_part[1]) +: 8] <= top_block[32*(i + 2) + 8*k +: 8];
+    // constant part selects only: Yosys loses variable part-select writes into this array
+    for (int p = 0; p < 4; p++) begin
+      if (top_valid && !top_chroma && top_part == 2'(p)) begin
+        for (int i = 0; i < 4; i++)
+          top_rows[i][32*p +: 32] <= top_block[32*i +: 32];
+      end
+      if (top_valid && top_chroma && top_part == 2'(p)) begin
+        for (int i = 0; i < 2; i++) begin
+          for (int k = 0; k < 4; k++)
+            top_rows[4 + i][8*(8*(p % 2) + 2*k + p / 2) +: 8] <= top_block[32*(i + 2) + 8*k +: 8];
+        end
       end
     end
 

@@ -887,8 +887,9 @@ module temporal_conceal (
     if (land && land_hold) begin
       held_data <= rd_data;
     end
-    if (land && land_col) begin
-      col_bytes[8*col_count[1:0] +: 8] <= land_row[7:0];
+    for (int b = 0; b < 4; b++) begin
+      if (land && land_col && col_count[1:0] == 2'(b))
+        col_bytes[8*b +: 8] <= land_row[7:0];
     end
     if (accept) begin
       wq_entry <= {alloc_ptr, 6'd1};
@@ -1312,11 +1313,14 @@ module temporal_conceal (
     end else if (ws_read_pipe[1]) begin
       edge_q <= l_half ? ws_rd_data[127:64] : ws_rd_data[63:0];
     end else if (copy_load && item_group != 3'd6 && item_idx[3] == 1'b0 && item_idx[0]) begin
-      if (item_group[2]) begin
-        edge_q[8*item_pair +: 8] <= rd_pair[55:48];
-        edge_q[32 + 8*item_pair +: 8] <= rd_pair[63:56];
-      end else begin
-        edge_q[8*item_pair +: 8] <= rd_pair[63:56];
+      // constant part selects only: Yosys loses variable part-select writes here
+      for (int b = 0; b < 4; b++) begin
+        if (item_pair == 2'(b) && item_group[2]) begin
+          edge_q[8*b +: 8] <= rd_pair[55:48];
+          edge_q[32 + 8*b +: 8] <= rd_pair[63:56];
+        end
+        if (item_pair == 2'(b) && !item_group[2])
+          edge_q[8*b +: 8] <= rd_pair[63:56];
       end
     end
   end
