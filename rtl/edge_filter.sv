@@ -84,17 +84,15 @@ module edge_filter #(
 
   // lines across the edge
   logic [63:0] lines [4];
+  logic [63:0] lines_across [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (horizontal) begin
-        for (int k = 0; k < 4; k++) begin
-          lines[i][8*k +: 8] = p_block[32*k + 8*i +: 8];
-          lines[i][32 + 8*k +: 8] = q_block[32*k + 8*i +: 8];
-        end
-      end else begin
-        lines[i] = {q_block[32*i +: 32], p_block[32*i +: 32]};
+      for (int k = 0; k < 4; k++) begin
+        lines_across[i][8*k +: 8] = p_block[32*k + 8*i +: 8];
+        lines_across[i][32 + 8*k +: 8] = q_block[32*k + 8*i +: 8];
       end
+      lines[i] = horizontal ? lines_across[i] : {q_block[32*i +: 32], p_block[32*i +: 32]};
     end
   end
 
@@ -138,18 +136,24 @@ module edge_filter #(
     end
   end
 
+  // every bit assigned once in each arrangement, so synthesis sees no false loop
+  logic [127:0] p_across;
+  logic [127:0] q_across;
+  logic [127:0] p_along;
+  logic [127:0] q_along;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (result_horizontal) begin
-        for (int k = 0; k < 4; k++) begin
-          out_p[32*k + 8*i +: 8] = result[i][8*k +: 8];
-          out_q[32*k + 8*i +: 8] = result[i][32 + 8*k +: 8];
-        end
-      end else begin
-        out_p[32*i +: 32] = result[i][31:0];
-        out_q[32*i +: 32] = result[i][63:32];
+      for (int k = 0; k < 4; k++) begin
+        p_across[32*k + 8*i +: 8] = result[i][8*k +: 8];
+        q_across[32*k + 8*i +: 8] = result[i][32 + 8*k +: 8];
       end
+      p_along[32*i +: 32] = result[i][31:0];
+      q_along[32*i +: 32] = result[i][63:32];
     end
   end
+
+  assign out_p = result_horizontal ? p_across : p_along;
+  assign out_q = result_horizontal ? q_across : q_along;
 
 endmodule
