@@ -620,3 +620,277 @@ Wrappers
      - ``src_clk``, ``src_rst_n``, ``src_enable``, ``src_send``, ``src_start``, ``src_busy``, ``dst_clk``, ``dst_rst_n``, ``dst_enable``, ``dst_take``. A four-phase request and acknowledge with four synchronizer stages each way. ``src_start`` pulses when a transfer starts, which needs ``src_send`` and ``src_enable``, and the sender loads its held data in that cycle. ``dst_take`` pulses once when the receiver captures it. ``src_enable`` and ``dst_enable`` are 1 while the other side is out of reset, as seen through a ``sync_bit``.
 
 The macro inside each SRAM wrapper is instance ``u_macro``.
+
+Floorplan
+---------
+
+The block is an L. The northeast quarter of its bounding box belongs to the frame-store DRAM
+controller, so the die and the core are six-corner polygons, and OpenROAD builds the rows inside the
+core polygon only. The die is 2460 um wide. Its height follows from the synthesized area, with the
+buffers that synthesis inserts removed, at a starting utilization of 52% over the L:
+
+.. code-block:: text
+
+   core area (L)  = (cells + macros) / 0.52 = (1.081 + 1.337) mm2 / 0.52 = 4.65 mm2
+   core height    = 4.65 mm2 / (0.75 x 2440 um) = 2541 um
+   die            = 2460 x 2562.84 um (core height plus 2 x 10 um, rounded up to 7.56 um)
+   notch corner   = (1230.00, 1281.42) um
+
+The core is the die less 10 um on every side, snapped to the site grid (0.48 x 3.78 um). The
+width is set by the macro rows. A full-width row holds two 702.8 um working-store macros and a
+784.5 um macro (2190 um) with their gaps, and a half-width row holds one 784.5 um macro. The
+height gives at least 100 um to each of the channels named below, and the rows never set it.
+
+.. list-table:: outline (run at the first synthesis of the RTL)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2460.00 x 2562.84 um, six corners
+   * - core bounding box
+     - (10.08, 11.34) to (2449.92, 2551.50) um
+   * - standard cells, synthesized (buffers removed)
+     - 1.081 mm2
+   * - macros
+     - 1.337 mm2
+   * - utilization over the L at the floorplan
+     - 52%
+
+Macro rows
+~~~~~~~~~~
+
+Every SRAM blocks Metal1 to Metal4 and has its signal pins on one long edge, at the bottom of its
+LEF outline. Orientation R0 puts the pins south and MX puts them north. No macro is rotated. A macro
+either stands alone against an outer edge of the core with its pins facing inward, or back to back
+with another macro, 3.78 um apart. The floorplan script finds the twelve macros by master, takes
+each instance name from its wrapper, and places the rows below. Every position is snapped to the
+site grid, which lies on the 5 nm manufacturing grid. Each row starts at the west edge of its span
+and ends at the east edge, and the width left over is shared between its gaps in proportion to their
+planned sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - row
+     - height
+     - macros from west to east, orientation
+   * - S0
+     - core bottom
+     - ``u_side_row`` MX, pin gap, ``u_work0`` MX, gap, ``u_work1`` MX
+   * - S1 lower
+     - S0 top plus channel A
+     - ``u_error_map0`` R0, wide gap, ``u_work2`` R0, write gap, ``u_work3`` R0
+   * - S1 upper
+     - back to back on S1 lower
+     - ``u_error_map1`` MX, ``u_fetch0`` MX, ``u_fetch1`` MX, each above its partner
+   * - N1
+     - channel C below N0
+     - ``u_top_chroma`` R0 with ``u_top_luma1`` MX above it, at the west edge
+   * - N0
+     - core top, northwest arm
+     - ``u_top_luma0`` R0, at the west edge
+
+Channel A lies between S0 and S1 and holds the stream input, loss tracker, edge strength, filter
+lanes, sequencer and pixel writer, which face the four working-store banks from both sides.
+Channel B lies above S1 and turns the notch corner into channel D, below N1. They hold temporal and
+spatial concealment, the frame-store port and the status logic. Channel C lies between N1 and N0.
+The height that the south band leaves after S0 and S1 is split equally between channels A and B,
+and the height of the northwest arm after N0 and N1 is split equally between C and D.
+
+.. list-table:: channels
+   :header-rows: 1
+
+   * - channel
+     - depth
+   * - A
+     - 341.1 um
+   * - B (above the error maps)
+     - 341.1 um
+   * - C
+     - 351.1 um
+   * - D (above the notch line)
+     - 351.1 um
+
+Gaps
+~~~~
+
+Metal5 runs horizontally and Metal4 is blocked over a macro, so only Metal2 and Metal4 cross a
+macro row, on vertical tracks at 0.48 um pitch, or 4.17 tracks a micrometre. Each gap is planned at
+half of its tracks or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - planned
+     - placed
+     - tracks
+     - nets
+     - use
+   * - S0, pin gap
+     - 120 um
+     - 149.6 um
+     - 623
+     - 47 south pins
+     - 8%
+   * - S0, between ``u_work0`` and ``u_work1``
+     - 80 um
+     - 99.7 um
+     - 415
+     - none across
+     - 0%
+   * - S1, wide gap
+     - 440 um
+     - 484.8 um
+     - 2020
+     - about 420 top-row, 270 concealment and 60 error-map nets
+     - 37%
+   * - S1, write gap
+     - 120 um
+     - 132.4 um
+     - 551
+     - about 200 write-channel nets
+     - 36%
+
+The pins of every macro are kept free by a 10 um halo, in which the rows are cut.
+
+Pins
+~~~~
+
+Every pin is 0.2 um wide and 0.8 um deep, on a routing track, at twice the track pitch (0.96 um on
+Metal2 along horizontal edges and 0.84 um on Metal3 along vertical edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - ports
+     - edge
+     - place
+   * - ``rec_*`` (194)
+     - west, Metal3
+     - centred on channel A, 292.2 to 454.3 um
+   * - ``fs_ar*``, ``fs_r*`` (168)
+     - horizontal inner edge of the notch, Metal2
+     - centred above the fetch buffers, x from 1600.8 to 1761.1 um
+   * - ``fs_aw*``, ``fs_w*``, ``fs_b*`` (168)
+     - vertical inner edge of the notch, Metal3
+     - lower part, y from 1301.8 to 1442.1 um
+   * - ``clk``
+     - south, Metal2
+     - middle of the S0 pin gap
+   * - ``scan_*``, ``test_mode``, ``rst_n``
+     - south, Metal2
+     - S0 pin gap, west of ``clk``
+   * - ``ring_*``, ``host_*``
+     - south, Metal2
+     - S0 pin gap, east of ``clk``
+
+The read channels thus sit next to the fetch buffers that they fill, and the write channels next to
+the pixel writer's path through the S1 write gap, so the 128-bit port turns the inner corner in two
+halves. Signals route on Metal2 to Metal5.
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are the block's only supplies. Their pins are the vertical TopMetal1 stripes,
+which chip integration joins from TopMetal2. TopMetal2 carries nothing of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - Metal1
+     - rails along every row
+     - 0.44 um
+     - 3.78 um
+   * - TopMetal1
+     - vertical stripes, VDD and VSS alternating, the block's supply pins
+     - 4.0 um
+     - 80 um for each net
+   * - Metal5
+     - horizontal stripes over each SRAM
+     - 2.2 um
+     - 20 um for each net
+
+The rails are fed from TopMetal1 by via stacks. Metal5 runs parallel to the rails, so it carries no
+stripes over the standard cells. Over each SRAM the Metal5 stripes cross the macro's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to them and to the TopMetal1 stripes
+above. ``VDD!`` reaches only the 38.8 um band at the pin edge of the 512-word macros (47.0 um of the
+two-port macros). At a 20 um pitch two VDD stripes fall in that band in both orientations, which
+the placed database confirms for every row. ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD``, and ``VSS!`` to
+``VSS``. The static drop must stay within 2.5% of the supply on each net, with the grid fed from its
+TopMetal1 pins.
+
+Clock structure
+---------------
+
+``clk`` enters in the middle of the S0 pin gap, the free edge nearest the centroid of the L, and
+``ring_clk`` beside it. Both run on Metal2 to Metal5. The kit's Liberty limits every pin to a fanout
+of 8, so the register tree is built with clusters of at most eight sinks. The twelve SRAMs are
+clocked from a branch of their own, 0.9 to 1.1 ns ahead of the mean register arrival at the slow
+corner and at least 0.3 ns ahead at the fast corner. The slow-corner access time of the 512-word
+macros is 6.4 to 6.6 ns, so a read register clocked normally would keep under 1 ns of slack, while
+the SRAM inputs have about 5 ns of setup slack and need up to 1.05 ns of hold. The ring domain has a
+tree of its own, rooted at ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` cells behind
+``clock_gate``, with the test enable on ``scan_en``, and are kept as the RTL instantiates them.
+
+Scan
+----
+
+Every flop is replaced by its scan twin (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``) before the
+power grid is built, and every scan enable and clock-gate test enable is ``scan_en``. After global
+placement and the spare cells, the flops are stitched by location into eight chains on ``clk`` and
+one chain on ``ring_clk``, so no chain mixes clocks and no lockup latch is needed. The flops of each
+clock are ordered in serpentine over bands 50 um high and cut into chains of equal length. A chain
+never ends on the first stage of a synchronizer (a flop that samples the other clock or a constant):
+such a flop is moved further up the chain. ``scan_in[8:0]`` and ``scan_out[8:0]`` are ports of the
+RTL, with the outputs tied low. Stitching connects ``scan_in[n]`` to the first flop of chain n, and
+the last flop to ``scan_out[n]`` in place of the tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+
+In mode ``shift`` both clocks run at 40 ns, and ``scan_en`` and ``test_mode`` are 1.
+
+Spare cells
+-----------
+
+Spare cells are placed after global placement in groups, one in every 100 x 100 um tile of the core
+whose rows cover at least a fifth of the tile. A tile beside a macro, or cut by the notch, with
+less row length than that takes no group.
+
+.. list-table:: one group
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_1``
+     - 1 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each, the group's own ties
+
+Every data input of a group is tied low by the group's tie cell, and the flops' resets are tied
+high. The flops take the clock of most flops already placed in their tile, which is ``ring_clk``
+next to the ring logic and ``clk`` elsewhere, join the scan chains like every other flop, and are
+on the clock tree once it is built. Instances are named ``spare_COLUMN_ROW_CELL_INDEX`` by tile.
+Spare cells must take at least 2% of the standard-cell area.

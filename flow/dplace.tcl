@@ -1,0 +1,81 @@
+source flow/common.tcl
+read_stage stitch
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set out $build/place
+file mkdir $out
+
+# every SDC line must match something
+tee -file $out/sdc.log {read_sdc constraints/conceal_deblock.sdc}
+set sdc_log [read [open $out/sdc.log]]
+if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing|no objects).*$} $sdc_log line]} {
+  fail "constraint matches nothing: $line"
+}
+
+# electrical repair, then legal rows
+estimate_parasitics -placement
+repair_design -max_wire_length 800
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+
+# setup repair on the placed netlist; the worst tenth of the failing endpoints is worked on
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $place(repair_tns) -setup_margin 0.0
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+tee -file $out/check_placement.txt {check_placement -verbose}
+
+# macros: inside the core, on the grid, R0 or MX, no overlap
+set manufacturing_grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core_box [$block getCoreArea]
+set boxes {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    fail "macro [$inst getName] is $orient"
+  }
+  if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} {
+    fail "macro [$inst getName] is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    fail "macro [$inst getName] is outside the core"
+  }
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      fail "macro [$inst getName] overlaps another"
+    }
+  }
+  lappend boxes $box
+}
+
+# supplies: every pin on a net, every net on the grid
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "power grid check of $net: $message"
+  }
+}
+
+# every endpoint constrained
+estimate_parasitics -placement
+tee -file $out/check_setup.txt {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+set setup_log [read [open $out/check_setup.txt]]
+if {[regexp -line {(unconstrained endpoint|no clock|combinational loop|multiple clocks).*$} $setup_log line]} {
+  fail "check_setup: $line"
+}
+
+write_stage place
+write_db $out/placed.odb
+write_def $out/placed.def

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow corner for setup and the
+fast corner for hold, in mode ``func``, with ideal clocks, parasitics estimated from placement,
+5% derates and 0.25 ns setup uncertainty. Cells are counted as the size check counts them, without
+buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 9 10 9 12 8 12 16
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - `place_first`_
+     - detailed placement
+     - -5.549
+     - -5165.6
+     - -0.685
+     - not routed
+     - not run
+     - 1.517 mm2 cells, 61.7% of the L
+     - 52,690 synthesized (56,842 placed)
+   * - `place_first`_, repair trial
+     - detailed placement, setup repair
+     - -1.500
+     - -353.1
+     - not reported
+     - not routed
+     - not run
+     - design area +0.1%
+     - 446 resized, 226 buffers added
+
+   * - `place_repair`_
+     - detailed placement, setup repair in the stage
+     - -0.602
+     - -87.0
+     - -0.690
+     - not routed
+     - not run
+     - 1.515 mm2 cells, 61.7% of the L
+     - 52,850 synthesized
+
+.. _place_first: place_first.rst
+.. _place_repair: place_repair.rst
+
+Records
+-------
+
+- `place_first <place_first.rst>`_: first placement of the RTL.
+- `place_repair <place_repair.rst>`_: setup repair in the placement stage, scan ports at 4 ns in ``func``.
+- `pdn_metal5 <pdn_metal5.rst>`_: why Metal5 carries no stripes over the standard cells.
