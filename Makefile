@@ -57,3 +57,18 @@ check-floorplan: place
 
 picture: place
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/place/placed.def -rd png=$(BUILD)/place/placed.png
+
+# continuous integration: model tests, generated cases, bench, coverage and mutants, the flow
+# through placement, the early sign-off run and the floorplan targets
+.PHONY: ci model-test cases-check bench-check
+ci: model-test cases-check bench-check place signoff-early check-floorplan
+
+model-test:
+	python3 -m pytest -q model
+
+cases-check:
+	python3 model/make_cases.py > /dev/null
+	git status --porcelain tests/cases | (! grep .)
+
+bench-check:
+	signoff run signoff/conceal_deblock.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
