@@ -263,7 +263,7 @@ The target is one fully concealed and refiltered macroblock every 400 cycles, su
 workload run of the testbench measures it over rows in which every macroblock is lost beneath clean
 rows with distinct vectors, so every candidate is fetched and matched and every edge is filtered.
 
-.. list-table:: cycles a macroblock, by stage (estimate until the workload run reports)
+.. list-table:: cycles a macroblock, by stage (stage rows are estimates; the last row is measured)
    :header-rows: 1
 
    * - stage
@@ -290,10 +290,19 @@ rows with distinct vectors, so every candidate is fetched and matched and every 
      - 24
      - 24
      - 24
+   * - workload run, measured (runs/lanes.rst)
+     - 315
+     - 315
+     - 332
 
-The chain is the critical loop, and the other stages overlap with it. ``FILTER_LANES`` is the
-filter's lane count, from 2 to 4. It is set to the value whose synthesized cell count is nearest
-31,000 among those whose workload figure meets 400 cycles.
+The chain is the critical loop, and the other stages overlap with it. The measured figure is the
+same at 2 and 3 lanes and slightly worse at 4, where the filter holds the working store's write
+ports in longer runs and winner copies wait.
+
+``FILTER_LANES`` is the filter's lane count, from 2 to 4. It is set to the value whose
+synthesized cell count is nearest 31,000 among those whose workload figure meets 400 cycles. Every
+lane count meets 400 cycles, and 2 lanes gives the smallest count (52,866 logic cells against
+58,729 at 4 lanes), so ``FILTER_LANES`` is 2.
 
 Memories
 --------
@@ -894,3 +903,35 @@ high. The flops take the clock of most flops already placed in their tile, which
 next to the ring logic and ``clk`` elsewhere, join the scan chains like every other flop, and are
 on the clock tree once it is built. Instances are named ``spare_COLUMN_ROW_CELL_INDEX`` by tile.
 Spare cells must take at least 2% of the standard-cell area.
+
+Changes from the architecture plan
+----------------------------------
+
+The design review table (Design review) gives the failing case behind each change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - change
+     - reason
+   * - every write is one 16-byte beat
+     - rows of a macroblock are a line stride apart, so a burst would need staging, and single beats written once each make the write order free
+   * - the two picture buffers alternate by hardware
+     - firmware on a 50 MHz ring cannot rewrite bases between pictures without racing the stream
+   * - a picture's first beat waits until the previous picture is done
+     - otherwise temporal concealment can read reference rows that are still in flight
+   * - configuration is staged and moved by ``COMMIT``
+     - byte writes over the ring could otherwise tear a multi-byte value at a picture start
+   * - status events are cleared in the core when sent and ``STATUS`` is cleared in the ring domain when read
+     - a clear returned to the core after a snapshot loses an event that arrives in between
+   * - each macroblock keeps its right column in its own slot
+     - one left-boundary register is overwritten by the next received macroblock while a lost one waits for its fetches
+   * - a concealed macroblock takes its QP from its neighbours or ``DEFAULT_QP``
+     - a lost macroblock's own QP is undefined and can switch the filter off on concealed edges
+   * - a two-beat read that would cross 4 KB is split
+     - AXI4 forbids a burst across a 4 KB boundary
+   * - a reset ends at the second clock edge after release
+     - the ring has no flow control, so the first usable cycle after a ring reset must be defined
+   * - ``FILTER_LANES`` is 2, and the design has about 52,900 logic cells
+     - every lane count meets 400 cycles and 2 lanes is nearest the planned 31,000; the flip-flops (11,300) exceed the plan's estimate, and the outline grows to 2460 x 2562.84 um at 52%
