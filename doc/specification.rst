@@ -849,6 +849,40 @@ the SRAM inputs have about 5 ns of setup slack and need up to 1.05 ns of hold. T
 tree of its own, rooted at ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``clock_gate``, with the test enable on ``scan_en``, and are kept as the RTL instantiates them.
 
+The tree is built by ``flow/cts.tcl`` with clusters of at most eight sinks within 60 um and a
+buffer every 200 um, ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` elsewhere. The tree builder
+clocks a clock gate from a short tree of its own, as it does macros, so the gate's clock pin is
+then moved to the register-tree buffer that arrives one gated-subtree delay ahead of the mean
+register arrival. The SRAM clock pins are kept off the tree while it is built. Each macro then gets
+one buffer, whose input is tapped from the register tree at the arrival that gives the advance
+above. The stage measures the branch and taps it again once.
+
+.. list-table:: clock tree of the run cts_groute, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - ``clk`` mean register arrival
+     - 3.015 ns
+     - 1.540 ns
+   * - ``clk`` register skew
+     - 0.513 ns
+     - 0.305 ns
+   * - ``ring_clk`` mean register arrival
+     - 1.142 ns
+     - 0.589 ns
+   * - ``ring_clk`` register skew
+     - 0.248 ns
+     - 0.179 ns
+   * - SRAM clock advance
+     - 0.892 to 1.175 ns
+     - 0.363 to 0.552 ns
+
+The advance is outside its window at four pins of three macros at the slow corner, since repair
+after the taps changed the tree. ``scripts/clock_report.tcl`` gives these figures and fails when a
+clock net has more than eight loads or an SRAM clock pin is outside its window.
+
 Scan
 ----
 

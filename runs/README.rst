@@ -48,8 +48,19 @@ buffers and ties.
      - 1.515 mm2 cells, 61.7% of the L
      - 52,850 synthesized
 
+   * - `cts_groute`_
+     - clock tree, setup and hold repair; global route not finished
+     - -0.302
+     - -4.33
+     - 0.030
+     - not finished (overflow repair running)
+     - not run
+     - 2.968 mm2 with macros, 48% of the core
+     - 52,850 synthesized, 3,021 clock buffers (12 for the SRAMs) and 576 repair buffers added
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
+.. _cts_groute: cts_groute.rst
 
 Records
 -------
@@ -57,3 +68,5 @@ Records
 - `place_first <place_first.rst>`_: first placement of the RTL.
 - `place_repair <place_repair.rst>`_: setup repair in the placement stage, scan ports at 4 ns in ``func``.
 - `pdn_metal5 <pdn_metal5.rst>`_: why Metal5 carries no stripes over the standard cells.
+- `cts_groute <cts_groute.rst>`_: clock tree with the SRAM branch and the clock gate moved onto the
+  register tree, timing after repair, and a global route that did not finish.

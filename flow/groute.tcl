@@ -1,0 +1,185 @@
+source flow/common.tcl
+read_stage cts
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set ::clock_tree_built 1
+read_sdc constraints/conceal_deblock.sdc
+set_propagated_clock [all_clocks]
+set out $build/groute
+file mkdir $out
+
+# global route
+foreach {layer adjustment} $place(layer_adjust) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
+
+# antennas
+tee -file $out/antenna_before.txt {check_antennas}
+repair_antennas -iterations 3
+tee -file $out/antenna.txt {check_antennas}
+
+# macro-row gaps
+# Rows are the macros that overlap in y, joined across the 3.78 um back-to-back spacing. A gap is
+# the free span between two neighbouring macro columns of a row, over the full height of the row.
+set rows {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  set placed 0
+  for {set i 0} {$i < [llength $rows]} {incr i} {
+    lassign [lindex $rows $i] y0 y1 members
+    if {[$box yMin] <= $y1 + [um 5] && [$box yMax] >= $y0 - [um 5]} {
+      lset rows $i [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}] [concat $members [list $inst]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend rows [list [$box yMin] [$box yMax] [list $inst]]
+  }
+}
+set gaps {}
+foreach row [lsort -integer -index 0 $rows] {
+  lassign $row y0 y1 members
+  set spans {}
+  foreach inst $members {
+    lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set columns {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $columns] && [lindex $span 0] <= [lindex $columns end 1]} {
+      lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+    } else {
+      lappend columns $span
+    }
+  }
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    lappend gaps [list [lindex $columns [expr {$i - 1}] 1] $y0 [lindex $columns $i 0] $y1]
+  }
+}
+
+# gcell usage and the nets through each gap, from the guides
+# Each guide adds one track to every gcell that it covers, on its own layer. A net crosses a row
+# through a gap when one of its Metal2 or Metal4 guides spans the middle of the row inside the gap.
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+array unset usage
+array unset crossing
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  array unset seen
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    for {set gx [expr {[$box xMin] / $step_x}]} {$gx < ([$box xMax] + $step_x - 1) / $step_x} {incr gx} {
+      for {set gy [expr {[$box yMin] / $step_y}]} {$gy < ([$box yMax] + $step_y - 1) / $step_y} {incr gy} {
+        incr usage($layer,$gx,$gy)
+      }
+    }
+    if {$layer ni {Metal2 Metal4}} continue
+    set index 0
+    foreach gap $gaps {
+      lassign $gap x0 y0 x1 y1
+      set middle [expr {($y0 + $y1) / 2}]
+      if {![info exists seen($index,$layer)] && [$box yMin] < $middle && [$box yMax] > $middle && [$box xMax] > $x0 && [$box xMin] < $x1} {
+        set seen($index,$layer) 1
+        incr crossing($index,$layer)
+      }
+      incr index
+    }
+  }
+}
+
+set overflow_boxes {}
+if {[file readable $out/overflow.rpt]} {
+  set overflow_boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read [open $out/overflow.rpt]]]
+}
+set report {}
+set index 0
+foreach gap $gaps {
+  lassign $gap x0 y0 x1 y1
+  set line [format "gap %d  x %.1f to %.1f um  y %.1f to %.1f um  width %.1f um" $index \
+    [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}] [expr {($x1 - $x0) / 1000.0}]]
+  foreach layer {Metal2 Metal4} {
+    set nets [expr {[info exists crossing($index,$layer)] ? $crossing($index,$layer) : 0}]
+    set tracks [expr {($x1 - $x0) / [[$tech findLayer $layer] getPitchX]}]
+    set usable [expr {$tracks * (1.0 - [dict get $place(layer_adjust) $layer])}]
+    append line [format "  %s %d nets, %d tracks, %d after adjustment, %.0f%%" $layer $nets \
+      $tracks [expr {int($usable)}] [expr {100.0 * $nets / $usable}]]
+  }
+  set overflow 0
+  foreach {all bx0 by0 bx1 by1} $overflow_boxes {
+    if {$bx1 * 1000 > $x0 && $bx0 * 1000 < $x1 && $by1 * 1000 > $y0 && $by0 * 1000 < $y1} {
+      incr overflow
+    }
+  }
+  append line "  overflow gcells $overflow"
+  lappend report $line
+  incr index
+}
+set file [open $out/gaps.txt w]
+puts $file [join $report \n]
+close $file
+puts [join $report \n]
+
+set file [open $out/usage.csv w]
+puts $file "layer,x,y,nets,tracks"
+foreach key [array names usage] {
+  lassign [split $key ,] layer gx gy
+  set routing [$tech findLayer $layer]
+  if {[$routing getDirection] eq "VERTICAL"} {
+    set tracks [expr {$step_x / double([$routing getPitchX])}]
+  } else {
+    set tracks [expr {$step_y / double([$routing getPitchY])}]
+  }
+  set adjust [expr {[dict exists $place(layer_adjust) $layer] ? [dict get $place(layer_adjust) $layer] : 1.0}]
+  puts $file "$layer,[expr {$gx * $step_x}],[expr {$gy * $step_y}],$usage($key),[format %.2f [expr {$tracks * (1.0 - $adjust)}]]"
+}
+close $file
+
+# outline, macros and cell area for the pictures
+set file [open $out/outline.txt w]
+puts $file "die [join [lmap point [[$block getDieAreaPolygon] getPoints] {list [$point getX] [$point getY]}]]"
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  regexp {\.u_([a-z_0-9]+)\.u_macro$} [$inst getName] -> label
+  puts $file "macro $label [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+puts $file "gcell $step_x $step_y"
+close $file
+array unset area
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $step_x * $step_x}],[expr {[$box yMin] / $step_y * $step_y}]
+  set area($key) [expr {([info exists area($key)] ? $area($key) : 0.0) + [$box getDX] * 1e-3 * [$box getDY] * 1e-3}]
+}
+set file [open $out/cells.csv w]
+puts $file "x,y,area"
+foreach key [array names area] {
+  puts $file "$key,[format %.2f $area($key)]"
+}
+close $file
+
+# timing on the global routes
+estimate_parasitics -global_routing
+file delete $out/timing.txt
+foreach command {
+  {report_worst_slack -max -digits 3}
+  {report_worst_slack -min -digits 3}
+  {report_tns -max -digits 3}
+  {report_tns -min -digits 3}
+  {report_checks -path_delay max -corner slow -group_path_count 20 -format end}
+  {report_checks -path_delay min -corner fast -group_path_count 20 -format end}
+} {
+  tee -file $out/timing.txt -append $command
+}
+
+write_stage groute
+write_guides $out/$design_name.guide
+write_def $out/$design_name.def

@@ -1,0 +1,103 @@
+source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
+if {![file readable $build/$stage/$design_name.odb]} {
+  fail "no database at $build/$stage/$design_name.odb"
+}
+read_stage $stage
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/conceal_deblock.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set failures {}
+
+# fanout of every net in the clock networks
+foreach port {clk ring_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match {sg13g2_buf_*} $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      # the tree builder's dummy loads drive nothing
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+    if {$loads > 8} {
+      lappend failures "clock net [$net getName] has $loads loads, above the fanout limit of 8"
+    }
+  }
+}
+
+# registers: skew and insertion delay
+set report {}
+foreach clock {clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  if {![dict size $means]} {
+    lappend failures "$clock reaches no register through a propagated clock"
+    continue
+  }
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $latencies {
+      lappend times [dict get $corners $corner]
+    }
+    set early [expr {[tcl::mathfunc::min {*}$times] * 1e9}]
+    set late [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+    set mean [expr {[dict get $means $corner] * 1e9}]
+    set register_mean($clock,$corner) $mean
+    lappend report [format "%-9s %-5s registers %5d  insertion %.3f ns  earliest %.3f  latest %.3f  skew %.3f ns" \
+      $clock $corner [llength $times] $mean $early $late [expr {$late - $early}]]
+  }
+}
+
+# SRAM clock pins: advance on the mean register arrival
+set limits {slow {0.9 1.1} fast {0.3 1e9}}
+foreach corner {slow fast} {
+  if {![info exists register_mean(clk,$corner)]} break
+  set advances {}
+  foreach inst [sram_instances] {
+    foreach name {A_CLK B_CLK} {
+      if {[$inst findITerm $name] eq "NULL"} continue
+      set vertex [lindex [[sta::find_pin [$inst getName]/$name] vertices] 0]
+      set times [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $times clk $corner]} {
+        lappend failures "[$inst getName]/$name has no clock"
+        continue
+      }
+      set advance [expr {$register_mean(clk,$corner) - [dict get $times clk $corner] * 1e9}]
+      lappend advances $advance
+      lassign [dict get $limits $corner] low high
+      if {$advance < $low || $advance > $high} {
+        lappend failures [format "%s/%s is %.3f ns ahead at the %s corner" [$inst getName] $name $advance $corner]
+      }
+    }
+  }
+  if {[llength $advances]} {
+    lappend report [format "clk       %-5s SRAM pins %5d  advance %.3f to %.3f ns" $corner [llength $advances] \
+      [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+  }
+}
+
+set text [join [concat $report [lmap failure $failures {string cat "FAIL: " $failure}]] \n]
+puts $text
+set file [open $build/$stage/clock_report.txt w]
+puts $file $text
+close $file
+if {[llength $failures]} {
+  exit 1
+}
+puts "clock report passed"
