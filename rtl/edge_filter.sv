@@ -22,36 +22,55 @@ module edge_filter #(
   localparam int PHASES = (4 + FILTER_LANES - 1) / FILTER_LANES;
   localparam int PHASE_BITS = (PHASES > 1) ? $clog2(PHASES) : 1;
 
-  // segment registers
-  logic [127:0] p_block;
-  logic [127:0] q_block;
-  logic         horizontal;
-  logic         chroma;
-  logic [2:0]   bs_low;
-  logic [2:0]   bs_high;
-  logic [7:0]   alpha;
-  logic [4:0]   beta;
-  logic [4:0]   tc0_low;
-  logic [4:0]   tc0_high;
+  // lines across the edge
+  logic [63:0] lines [4];
+  logic [63:0] lines_across [4];
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        lines_across[i][8*k +: 8] = in_p[32*k + 8*i +: 8];
+        lines_across[i][32 + 8*k +: 8] = in_q[32*k + 8*i +: 8];
+      end
+      lines[i] = in_horizontal ? lines_across[i] : {in_q[32*i +: 32], in_p[32*i +: 32]};
+    end
+  end
+
+  // segment registers, one slot per line in the order the lanes take them
+  logic                  active;
+  logic [PHASE_BITS-1:0] phase;
+  logic [63:0]           slot_line [4];
+  logic [2:0]            slot_bs [4];
+  logic [4:0]            slot_tc0 [4];
+  logic                  horizontal;
+  logic                  chroma;
+  logic [7:0]            alpha;
+  logic [7:0]            alpha_near;
+  logic [4:0]            beta;
+
+  // each phase moves the next lines down to the lanes, so a lane reads its own slot
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      p_block <= in_p;
-      q_block <= in_q;
+      for (int i = 0; i < 4; i++) begin
+        slot_line[i] <= lines[i];
+        slot_bs[i] <= (i >= 2) ? in_bs_high : in_bs_low;
+        slot_tc0[i] <= (i >= 2) ? in_tc0_high : in_tc0_low;
+      end
       horizontal <= in_horizontal;
       chroma <= in_chroma;
-      bs_low <= in_bs_low;
-      bs_high <= in_bs_high;
       alpha <= in_alpha;
+      alpha_near <= {2'd0, in_alpha[7:2]} + 8'd2;
       beta <= in_beta;
-      tc0_low <= in_tc0_low;
-      tc0_high <= in_tc0_high;
+    end else if (active && phase != PHASE_BITS'(PHASES - 1)) begin
+      for (int i = 0; i + FILTER_LANES < 4; i++) begin
+        slot_line[i] <= slot_line[i + FILTER_LANES];
+        slot_bs[i] <= slot_bs[i + FILTER_LANES];
+        slot_tc0[i] <= slot_tc0[i + FILTER_LANES];
+      end
     end
   end
 
   // phase control
-  logic                  active;
-  logic [PHASE_BITS-1:0] phase;
   logic                  lanes_valid;
   logic [PHASE_BITS-1:0] lanes_phase;
   logic                  lanes_horizontal;
@@ -82,43 +101,20 @@ module edge_filter #(
     lanes_horizontal <= horizontal;
   end
 
-  // lines across the edge
-  logic [63:0] lines [4];
-  logic [63:0] lines_across [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        lines_across[i][8*k +: 8] = p_block[32*k + 8*i +: 8];
-        lines_across[i][32 + 8*k +: 8] = q_block[32*k + 8*i +: 8];
-      end
-      lines[i] = horizontal ? lines_across[i] : {q_block[32*i +: 32], p_block[32*i +: 32]};
-    end
-  end
-
   // lanes
   logic [63:0] lane_out [FILTER_LANES];
 
   for (genvar l = 0; l < FILTER_LANES; l++) begin : g_lane
-    logic [63:0] line;
-    logic        high;
-    int          index;
-
-    always_comb begin
-      index = int'(phase) * FILTER_LANES + l;
-      line = (index < 4) ? lines[index[1:0]] : 64'd0;
-      high = index >= 2;
-    end
-
     filter_lane u_lane (
-      .clk       (clk),
-      .in_line   (line),
-      .in_bs     (high ? bs_high : bs_low),
-      .in_alpha  (alpha),
-      .in_beta   (beta),
-      .in_tc0    (high ? tc0_high : tc0_low),
-      .in_chroma (chroma),
-      .out_line  (lane_out[l])
+      .clk           (clk),
+      .in_line       (slot_line[l]),
+      .in_bs         (slot_bs[l]),
+      .in_alpha      (alpha),
+      .in_alpha_near (alpha_near),
+      .in_beta       (beta),
+      .in_tc0        (slot_tc0[l]),
+      .in_chroma     (chroma),
+      .out_line      (lane_out[l])
     );
   end
 

@@ -146,28 +146,23 @@ module edge_strength (
     endcase
   endfunction
 
-  function automatic logic far_apart(input logic [30:0] p, input logic [30:0] q);
-    logic [14:0] dx;
-    logic [12:0] dy;
-    logic        near_x;
-    logic        near_y;
-    dx = {p[13], p[13:0]} - {q[13], q[13:0]};
-    dy = {p[25], p[25:14]} - {q[25], q[25:14]};
-    near_x = (dx[14:2] == '0) | ((dx[14:2] == '1) & (dx[1:0] != 2'd0));
-    near_y = (dy[12:2] == '0) | ((dy[12:2] == '1) & (dy[1:0] != 2'd0));
-    far_apart = ~near_x | ~near_y | (p[29:26] != q[29:26]);
+  // |difference| of two signed components is at least 4
+  function automatic logic mv_far(input logic [13:0] p, input logic [13:0] q);
+    logic [14:0] difference;
+    difference = {p[13], p} - {q[13], q};
+    mv_far = ~((difference[14:2] == '0) | ((difference[14:2] == '1) & (difference[1:0] != 2'd0)));
   endfunction
 
-  function automatic logic [2:0] strength(input logic [30:0] p, input logic [30:0] q,
-                                          input logic intra, input logic mb_edge,
-                                          input logic enable);
+  function automatic logic [2:0] strength(input logic enable, input logic intra,
+                                          input logic mb_edge, input logic coded,
+                                          input logic far);
     if (!enable)
       strength = 3'd0;
     else if (intra)
       strength = mb_edge ? 3'd4 : 3'd3;
-    else if (p[30] | q[30])
+    else if (coded)
       strength = 3'd2;
-    else if (far_apart(p, q))
+    else if (far)
       strength = 3'd1;
     else
       strength = 3'd0;
@@ -192,13 +187,10 @@ module edge_strength (
   logic [30:0] q_high;
   logic        p_intra;
   logic        q_intra;
+  logic [1:0]  p_class;
+  logic [1:0]  q_class;
   logic [5:0]  p_qp;
   logic [5:0]  q_qp;
-
-  // the class registers are not read in this revision; the A1 strength rule
-  // for temporally concealed sides is patched onto their outputs
-  (* keep *) logic [1:0] p_class;
-  (* keep *) logic [1:0] q_class;
 
   always_ff @(posedge clk) begin
     enable <= in_enable;
@@ -216,34 +208,72 @@ module edge_strength (
     q_qp <= in_q_qp;
   end
 
-  // strength and index
-  logic [2:0] bs_low;
-  logic [2:0] bs_high;
+  // condition flags and index
+  logic       flag_enable;
+  logic       flag_intra;
+  logic       flag_mb_edge;
+  logic       coded_low;
+  logic       coded_high;
+  logic       reference_low;
+  logic       reference_high;
+  logic       far_x_low;
+  logic       far_x_high;
+  logic       far_y_low;
+  logic       far_y_high;
   logic [5:0] p_index_qp;
   logic [5:0] q_index_qp;
   logic [6:0] qp_sum;
   logic [5:0] index;
+
+  // the class flags are not read in this revision; the A1 strength rule for
+  // temporally concealed sides is patched between them and the strength registers
+  (* keep *) logic [1:0] flag_p_class;
+  (* keep *) logic [1:0] flag_q_class;
 
   assign p_index_qp = chroma ? chroma_qp(p_qp) : p_qp;
   assign q_index_qp = chroma ? chroma_qp(q_qp) : q_qp;
   assign qp_sum = {1'b0, p_index_qp} + {1'b0, q_index_qp} + 7'd1;
 
   always_ff @(posedge clk) begin
-    bs_low <= strength(p_low, q_low, p_intra | q_intra, mb_edge, enable);
-    bs_high <= strength(p_high, q_high, p_intra | q_intra, mb_edge, enable);
+    flag_enable <= enable;
+    flag_intra <= p_intra | q_intra;
+    flag_mb_edge <= mb_edge;
+    coded_low <= p_low[30] | q_low[30];
+    coded_high <= p_high[30] | q_high[30];
+    reference_low <= p_low[29:26] != q_low[29:26];
+    reference_high <= p_high[29:26] != q_high[29:26];
+    far_x_low <= mv_far(p_low[13:0], q_low[13:0]);
+    far_x_high <= mv_far(p_high[13:0], q_high[13:0]);
+    far_y_low <= mv_far({{2{p_low[25]}}, p_low[25:14]}, {{2{q_low[25]}}, q_low[25:14]});
+    far_y_high <= mv_far({{2{p_high[25]}}, p_high[25:14]}, {{2{q_high[25]}}, q_high[25:14]});
+    flag_p_class <= p_class;
+    flag_q_class <= q_class;
     index <= qp_sum[6:1];
+  end
+
+  // strength
+  logic [2:0] bs_low;
+  logic [2:0] bs_high;
+  logic [5:0] table_index;
+
+  always_ff @(posedge clk) begin
+    bs_low <= strength(flag_enable, flag_intra, flag_mb_edge, coded_low,
+                       reference_low | far_x_low | far_y_low);
+    bs_high <= strength(flag_enable, flag_intra, flag_mb_edge, coded_high,
+                        reference_high | far_x_high | far_y_high);
+    table_index <= index;
   end
 
   // thresholds
   logic [14:0] tc0_columns;
 
-  assign tc0_columns = tc0_row(index);
+  assign tc0_columns = tc0_row(table_index);
 
   always_ff @(posedge clk) begin
     out_bs_low <= bs_low;
     out_bs_high <= bs_high;
-    out_alpha <= alpha_of(index);
-    out_beta <= beta_of(index);
+    out_alpha <= alpha_of(table_index);
+    out_beta <= beta_of(table_index);
     out_tc0_low <= tc0_of(tc0_columns, bs_low);
     out_tc0_high <= tc0_of(tc0_columns, bs_high);
   end

@@ -3,6 +3,7 @@ module filter_lane (
   input  logic [63:0] in_line,
   input  logic [2:0]  in_bs,
   input  logic [7:0]  in_alpha,
+  input  logic [7:0]  in_alpha_near,
   input  logic [4:0]  in_beta,
   input  logic [4:0]  in_tc0,
   input  logic        in_chroma,
@@ -14,19 +15,6 @@ module filter_lane (
 
   function automatic logic [7:0] abs_diff(input logic [7:0] a, input logic [7:0] b);
     abs_diff = (a > b) ? a - b : b - a;
-  endfunction
-
-  function automatic logic [8:0] clip_tc(input logic [8:0] value, input logic [4:0] tc);
-    logic [8:0] high;
-    logic [8:0] low;
-    high = {4'd0, tc};
-    low = -high;
-    if ($signed(value) > $signed(high))
-      clip_tc = high;
-    else if ($signed(value) < $signed(low))
-      clip_tc = low;
-    else
-      clip_tc = value;
   endfunction
 
   function automatic logic [7:0] clip_pixel(input logic [9:0] value);
@@ -73,12 +61,42 @@ module filter_lane (
                   & (abs_diff(q1, q0) < {3'd0, in_beta});
   assign ap = ~in_chroma & (abs_diff(p2, p0) < {3'd0, in_beta});
   assign aq = ~in_chroma & (abs_diff(q2, q0) < {3'd0, in_beta});
-  assign near = gap < ({2'd0, in_alpha[7:2]} + 8'd2);
-  assign tc = in_tc0 + {4'd0, ap | in_chroma} + {4'd0, aq};
+  assign near = gap < in_alpha_near;
+
+  // tc0, tc0 + 1 and tc0 + 2 are formed ahead of the late ap and aq
+  logic [4:0] tc_one;
+  logic [4:0] tc_two;
+
+  assign tc_one = in_tc0 + 5'd1;
+  assign tc_two = in_tc0 + 5'd2;
+  assign tc = ((ap | in_chroma) & aq) ? tc_two : (ap | in_chroma | aq) ? tc_one : in_tc0;
   assign delta_sum = {2'd0, q0, 2'd0} - {2'd0, p0, 2'd0} + {4'd0, p1} - {4'd0, q1} + 12'd4;
   assign average = ({1'b0, p0} + {1'b0, q0} + 9'd1) >> 1;
   assign p1_sum = {2'd0, p2} + {1'b0, average} - {1'b0, p1, 1'b0};
   assign q1_sum = {2'd0, q2} + {1'b0, average} - {1'b0, q1, 1'b0};
+
+  // strong and edge results need no decision, so they are summed here
+  logic [10:0] p0_strong;
+  logic [9:0]  p1_strong;
+  logic [10:0] p2_strong;
+  logic [10:0] q0_strong;
+  logic [9:0]  q1_strong;
+  logic [10:0] q2_strong;
+  logic [9:0]  p0_edge;
+  logic [9:0]  q0_edge;
+
+  assign p0_strong = {3'd0, p2} + {2'd0, p1, 1'b0} + {2'd0, p0, 1'b0} + {2'd0, q0, 1'b0}
+                     + {3'd0, q1} + 11'd4;
+  assign p1_strong = {2'd0, p2} + {2'd0, p1} + {2'd0, p0} + {2'd0, q0} + 10'd2;
+  assign p2_strong = {2'd0, p3, 1'b0} + {3'd0, p2} + {2'd0, p2, 1'b0} + {3'd0, p1}
+                     + {3'd0, p0} + {3'd0, q0} + 11'd4;
+  assign q0_strong = {3'd0, p1} + {2'd0, p0, 1'b0} + {2'd0, q0, 1'b0} + {2'd0, q1, 1'b0}
+                     + {3'd0, q2} + 11'd4;
+  assign q1_strong = {2'd0, p0} + {2'd0, q0} + {2'd0, q1} + {2'd0, q2} + 10'd2;
+  assign q2_strong = {2'd0, q3, 1'b0} + {3'd0, q2} + {2'd0, q2, 1'b0} + {3'd0, q1}
+                     + {3'd0, q0} + {3'd0, p0} + 11'd4;
+  assign p0_edge = {1'b0, p1, 1'b0} + {2'd0, p0} + {2'd0, q1} + 10'd2;
+  assign q0_edge = {1'b0, q1, 1'b0} + {2'd0, q0} + {2'd0, p1} + 10'd2;
 
   logic [63:0] line_a;
   logic        filter_a;
@@ -91,6 +109,14 @@ module filter_lane (
   logic [8:0]  delta_a;
   logic [8:0]  p1_delta_a;
   logic [8:0]  q1_delta_a;
+  logic [7:0]  p2_strong_a;
+  logic [7:0]  p1_strong_a;
+  logic [7:0]  p0_strong_a;
+  logic [7:0]  q0_strong_a;
+  logic [7:0]  q1_strong_a;
+  logic [7:0]  q2_strong_a;
+  logic [7:0]  p0_edge_a;
+  logic [7:0]  q0_edge_a;
 
   always_ff @(posedge clk) begin
     line_a <= in_line;
@@ -104,6 +130,14 @@ module filter_lane (
     delta_a <= delta_sum[11:3];
     p1_delta_a <= p1_sum[9:1];
     q1_delta_a <= q1_sum[9:1];
+    p2_strong_a <= p2_strong[10:3];
+    p1_strong_a <= p1_strong[9:2];
+    p0_strong_a <= p0_strong[10:3];
+    q0_strong_a <= q0_strong[10:3];
+    q1_strong_a <= q1_strong[9:2];
+    q2_strong_a <= q2_strong[10:3];
+    p0_edge_a <= p0_edge[9:2];
+    q0_edge_a <= q0_edge[9:2];
   end
 
   // filtering
@@ -125,42 +159,49 @@ module filter_lane (
   assign a_q2 = line_a[55:48];
   assign a_q3 = line_a[63:56];
 
-  logic [8:0]  delta;
-  logic [8:0]  p1_delta;
-  logic [8:0]  q1_delta;
   logic [7:0]  p0_weak;
   logic [7:0]  q0_weak;
   logic [7:0]  p1_weak;
   logic [7:0]  q1_weak;
-  logic [10:0] p0_strong;
-  logic [9:0]  p1_strong;
-  logic [10:0] p2_strong;
-  logic [10:0] q0_strong;
-  logic [9:0]  q1_strong;
-  logic [10:0] q2_strong;
-  logic [9:0]  p0_edge;
-  logic [9:0]  q0_edge;
 
-  assign delta = clip_tc(delta_a, tc_a);
-  assign p1_delta = clip_tc(p1_delta_a, tc0_a);
-  assign q1_delta = clip_tc(q1_delta_a, tc0_a);
-  assign p0_weak = clip_pixel({2'd0, a_p0} + {delta[8], delta});
-  assign q0_weak = clip_pixel({2'd0, a_q0} - {delta[8], delta});
-  assign p1_weak = a_p1 + p1_delta[7:0];
-  assign q1_weak = a_q1 + q1_delta[7:0];
+  // the sums for each clip outcome are formed beside the compares that pick one
+  logic       delta_high;
+  logic       delta_low;
+  logic       p1_high;
+  logic       p1_low;
+  logic       q1_high;
+  logic       q1_low;
+  logic [9:0] p0_plus;
+  logic [9:0] p0_add_tc;
+  logic [9:0] p0_sub_tc;
+  logic [9:0] q0_minus;
+  logic [9:0] q0_add_tc;
+  logic [9:0] q0_sub_tc;
+  logic [7:0] p1_plus;
+  logic [7:0] q1_plus;
 
-  assign p0_strong = {3'd0, a_p2} + {2'd0, a_p1, 1'b0} + {2'd0, a_p0, 1'b0} + {2'd0, a_q0, 1'b0}
-                     + {3'd0, a_q1} + 11'd4;
-  assign p1_strong = {2'd0, a_p2} + {2'd0, a_p1} + {2'd0, a_p0} + {2'd0, a_q0} + 10'd2;
-  assign p2_strong = {2'd0, a_p3, 1'b0} + {3'd0, a_p2} + {2'd0, a_p2, 1'b0} + {3'd0, a_p1}
-                     + {3'd0, a_p0} + {3'd0, a_q0} + 11'd4;
-  assign q0_strong = {3'd0, a_p1} + {2'd0, a_p0, 1'b0} + {2'd0, a_q0, 1'b0} + {2'd0, a_q1, 1'b0}
-                     + {3'd0, a_q2} + 11'd4;
-  assign q1_strong = {2'd0, a_p0} + {2'd0, a_q0} + {2'd0, a_q1} + {2'd0, a_q2} + 10'd2;
-  assign q2_strong = {2'd0, a_q3, 1'b0} + {3'd0, a_q2} + {2'd0, a_q2, 1'b0} + {3'd0, a_q1}
-                     + {3'd0, a_q0} + {3'd0, a_p0} + 11'd4;
-  assign p0_edge = {1'b0, a_p1, 1'b0} + {2'd0, a_p0} + {2'd0, a_q1} + 10'd2;
-  assign q0_edge = {1'b0, a_q1, 1'b0} + {2'd0, a_q0} + {2'd0, a_p1} + 10'd2;
+  assign delta_high = $signed(delta_a) > $signed({4'd0, tc_a});
+  assign delta_low = $signed(delta_a) < -$signed({4'd0, tc_a});
+  assign p1_high = $signed(p1_delta_a) > $signed({4'd0, tc0_a});
+  assign p1_low = $signed(p1_delta_a) < -$signed({4'd0, tc0_a});
+  assign q1_high = $signed(q1_delta_a) > $signed({4'd0, tc0_a});
+  assign q1_low = $signed(q1_delta_a) < -$signed({4'd0, tc0_a});
+
+  assign p0_plus = {2'd0, a_p0} + {delta_a[8], delta_a};
+  assign p0_add_tc = {2'd0, a_p0} + {5'd0, tc_a};
+  assign p0_sub_tc = {2'd0, a_p0} - {5'd0, tc_a};
+  assign q0_minus = {2'd0, a_q0} - {delta_a[8], delta_a};
+  assign q0_add_tc = {2'd0, a_q0} + {5'd0, tc_a};
+  assign q0_sub_tc = {2'd0, a_q0} - {5'd0, tc_a};
+  assign p1_plus = a_p1 + p1_delta_a[7:0];
+  assign q1_plus = a_q1 + q1_delta_a[7:0];
+
+  assign p0_weak = delta_high ? clip_pixel(p0_add_tc) : delta_low ? clip_pixel(p0_sub_tc)
+                   : clip_pixel(p0_plus);
+  assign q0_weak = delta_high ? clip_pixel(q0_sub_tc) : delta_low ? clip_pixel(q0_add_tc)
+                   : clip_pixel(q0_minus);
+  assign p1_weak = p1_high ? a_p1 + {3'd0, tc0_a} : p1_low ? a_p1 - {3'd0, tc0_a} : p1_plus;
+  assign q1_weak = q1_high ? a_q1 + {3'd0, tc0_a} : q1_low ? a_q1 - {3'd0, tc0_a} : q1_plus;
 
   logic [7:0] p2_out;
   logic [7:0] p1_out;
@@ -178,18 +219,18 @@ module filter_lane (
     q2_out = a_q2;
     if (filter_a && strong_a) begin
       if (ap_a && near_a) begin
-        p2_out = p2_strong[10:3];
-        p1_out = p1_strong[9:2];
-        p0_out = p0_strong[10:3];
+        p2_out = p2_strong_a;
+        p1_out = p1_strong_a;
+        p0_out = p0_strong_a;
       end else begin
-        p0_out = p0_edge[9:2];
+        p0_out = p0_edge_a;
       end
       if (aq_a && near_a) begin
-        q2_out = q2_strong[10:3];
-        q1_out = q1_strong[9:2];
-        q0_out = q0_strong[10:3];
+        q2_out = q2_strong_a;
+        q1_out = q1_strong_a;
+        q0_out = q0_strong_a;
       end else begin
-        q0_out = q0_edge[9:2];
+        q0_out = q0_edge_a;
       end
     end else if (filter_a) begin
       p0_out = p0_weak;

@@ -50,7 +50,7 @@ module filter_sequencer #(
 );
 
   localparam int PHASES = (4 + FILTER_LANES - 1) / FILTER_LANES;
-  localparam int DEPTH = 5 + PHASES;
+  localparam int DEPTH = 6 + PHASES;
 
   localparam logic [1:0] LUMA = 2'd0;
   localparam logic [1:0] CB = 2'd1;
@@ -81,6 +81,17 @@ module filter_sequencer #(
     logic       horizontal;
     logic       chroma;
   } step_t;
+
+  typedef struct packed {
+    step_t      step;
+    logic       edge_on;
+    logic       mb_edge;
+    logic [4:0] p_low_index;
+    logic [4:0] q_low_index;
+    logic [4:0] p_high_index;
+    logic [4:0] q_high_index;
+    logic [1:0] p_source;
+  } plan_t;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -156,20 +167,20 @@ module filter_sequencer #(
   step_t       pipe [DEPTH];
 
   // step decode
-  step_t      step;
-  logic       edge_on;
-  logic       mb_edge;
-  logic [4:0] p_low_index;
-  logic [4:0] q_low_index;
-  logic [4:0] p_high_index;
-  logic [4:0] q_high_index;
-  logic [1:0] p_source;
-  logic [2:0] pass_round;
-  logic [1:0] plane;
+  function automatic plan_t decode(input logic [4:0] at_round, input logic [1:0] at_lane);
+    step_t      step;
+    logic       edge_on;
+    logic       mb_edge;
+    logic [4:0] p_low_index;
+    logic [4:0] q_low_index;
+    logic [4:0] p_high_index;
+    logic [4:0] q_high_index;
+    logic [1:0] p_source;
+    logic [2:0] pass_round;
+    logic [1:0] plane;
 
-  always_comb begin
     step = '0;
-    step.lane = lane;
+    step.lane = at_lane;
     step.read_slot = slot;
     step.write_slot = slot;
     edge_on = 1'b0;
@@ -180,15 +191,15 @@ module filter_sequencer #(
     q_high_index = '0;
     p_source = 2'd0;
     pass_round = 3'd0;
-    plane = lane[1] ? CR : CB;
+    plane = at_lane[1] ? CR : CB;
 
-    if (round < 5'd5) begin
+    if (at_round < 5'd5) begin
       // luma vertical edges, lane = block row
-      pass_round = 3'(round);
+      pass_round = 3'(at_round);
       step.read_plane = LUMA;
-      step.read_row = lane;
+      step.read_row = at_lane;
       step.write_plane = LUMA;
-      step.write_row = lane;
+      step.write_row = at_lane;
       if (pass_round == 3'd0) begin
         step.read_kind = has_left ? READ_WORK : READ_NONE;
         step.read_slot = left_slot;
@@ -198,60 +209,60 @@ module filter_sequencer #(
         step.read_column = 2'(pass_round - 3'd1);
         edge_on = (pass_round != 3'd1) | has_left;
         mb_edge = pass_round == 3'd1;
-        q_low_index = {1'b0, lane, 2'(pass_round - 3'd1)};
+        q_low_index = {1'b0, at_lane, 2'(pass_round - 3'd1)};
         if (pass_round == 3'd1) begin
           step.write_kind = has_left ? WRITE_WORK : WRITE_NONE;
           step.write_slot = left_slot;
           step.write_column = 2'd3;
-          p_low_index = {3'b100, lane};
+          p_low_index = {3'b100, at_lane};
           p_source = 2'd1;
         end else begin
           step.write_kind = WRITE_WORK;
           step.write_column = 2'(pass_round - 3'd2);
-          p_low_index = {1'b0, lane, 2'(pass_round - 3'd2)};
+          p_low_index = {1'b0, at_lane, 2'(pass_round - 3'd2)};
         end
       end
       p_high_index = p_low_index;
       q_high_index = q_low_index;
-    end else if (round < 5'd10) begin
+    end else if (at_round < 5'd10) begin
       // luma horizontal edges, lane = block column
-      pass_round = 3'(round - 5'd5);
+      pass_round = 3'(at_round - 5'd5);
       step.horizontal = 1'b1;
       step.read_plane = LUMA;
-      step.read_column = lane;
+      step.read_column = at_lane;
       step.write_plane = LUMA;
-      step.write_column = lane;
+      step.write_column = at_lane;
       if (pass_round == 3'd0) begin
         step.read_kind = has_top ? READ_TOP_LUMA : READ_NONE;
         step.write_kind = WRITE_WORK;
-        step.write_row = lane;
+        step.write_row = at_lane;
         step.write_column = 2'd3;
       end else begin
         step.read_kind = READ_WORK;
         step.read_row = 2'(pass_round - 3'd1);
         edge_on = (pass_round != 3'd1) | has_top;
         mb_edge = pass_round == 3'd1;
-        q_low_index = {1'b0, 2'(pass_round - 3'd1), lane};
+        q_low_index = {1'b0, 2'(pass_round - 3'd1), at_lane};
         if (pass_round == 3'd1) begin
           step.write_kind = has_top ? WRITE_TOP : WRITE_NONE;
-          p_low_index = {3'b101, lane};
+          p_low_index = {3'b101, at_lane};
           p_source = 2'd2;
         end else begin
           step.write_kind = WRITE_WORK;
           step.write_row = 2'(pass_round - 3'd2);
-          p_low_index = {1'b0, 2'(pass_round - 3'd2), lane};
+          p_low_index = {1'b0, 2'(pass_round - 3'd2), at_lane};
         end
       end
       p_high_index = p_low_index;
       q_high_index = q_low_index;
-    end else if (round < 5'd13) begin
+    end else if (at_round < 5'd13) begin
       // chroma vertical edges, lanes Cb rows 0 to 3, Cb rows 4 to 7, then Cr
-      pass_round = 3'(round - 5'd10);
+      pass_round = 3'(at_round - 5'd10);
       step.chroma = 1'b1;
       step.read_plane = plane;
-      step.read_row = {1'b0, lane[0]};
+      step.read_row = {1'b0, at_lane[0]};
       step.write_plane = plane;
-      step.write_row = {1'b0, lane[0]};
+      step.write_row = {1'b0, at_lane[0]};
       if (pass_round == 3'd0) begin
         step.read_kind = has_left ? READ_WORK : READ_NONE;
         step.read_slot = left_slot;
@@ -259,7 +270,7 @@ module filter_sequencer #(
         step.write_kind = WRITE_WORK;
         step.write_plane = LUMA;
         step.write_row = 2'd3;
-        step.write_column = lane;
+        step.write_column = at_lane;
       end else begin
         step.read_kind = READ_WORK;
         step.read_column = 2'(pass_round - 3'd1);
@@ -269,33 +280,33 @@ module filter_sequencer #(
           step.write_kind = has_left ? WRITE_WORK : WRITE_NONE;
           step.write_slot = left_slot;
           step.write_column = 2'd1;
-          p_low_index = {3'b100, lane[0], 1'b0};
-          p_high_index = {3'b100, lane[0], 1'b1};
-          q_low_index = {1'b0, lane[0], 3'd0};
-          q_high_index = {1'b0, lane[0], 3'd4};
+          p_low_index = {3'b100, at_lane[0], 1'b0};
+          p_high_index = {3'b100, at_lane[0], 1'b1};
+          q_low_index = {1'b0, at_lane[0], 3'd0};
+          q_high_index = {1'b0, at_lane[0], 3'd4};
           p_source = 2'd1;
         end else begin
           step.write_kind = WRITE_WORK;
           step.write_column = 2'd0;
-          p_low_index = {1'b0, lane[0], 3'd1};
-          p_high_index = {1'b0, lane[0], 3'd5};
-          q_low_index = {1'b0, lane[0], 3'd2};
-          q_high_index = {1'b0, lane[0], 3'd6};
+          p_low_index = {1'b0, at_lane[0], 3'd1};
+          p_high_index = {1'b0, at_lane[0], 3'd5};
+          q_low_index = {1'b0, at_lane[0], 3'd2};
+          q_high_index = {1'b0, at_lane[0], 3'd6};
         end
       end
-    end else if (round < 5'd16) begin
+    end else if (at_round < 5'd16) begin
       // chroma horizontal edges, lanes Cb columns 0 to 3, Cb columns 4 to 7, then Cr
-      pass_round = 3'(round - 5'd13);
+      pass_round = 3'(at_round - 5'd13);
       step.horizontal = 1'b1;
       step.chroma = 1'b1;
       step.read_plane = plane;
-      step.read_column = {1'b0, lane[0]};
+      step.read_column = {1'b0, at_lane[0]};
       step.write_plane = plane;
-      step.write_column = {1'b0, lane[0]};
+      step.write_column = {1'b0, at_lane[0]};
       if (pass_round == 3'd0) begin
         step.read_kind = has_top ? READ_TOP_CHROMA : READ_NONE;
         step.write_kind = WRITE_WORK;
-        step.write_row = {1'b0, lane[0]};
+        step.write_row = {1'b0, at_lane[0]};
         step.write_column = 2'd1;
       end else begin
         step.read_kind = READ_WORK;
@@ -304,18 +315,18 @@ module filter_sequencer #(
         mb_edge = pass_round == 3'd1;
         if (pass_round == 3'd1) begin
           step.write_kind = has_top ? WRITE_TOP : WRITE_NONE;
-          p_low_index = {3'b101, lane[0], 1'b0};
-          p_high_index = {3'b101, lane[0], 1'b1};
-          q_low_index = {3'b000, lane[0], 1'b0};
-          q_high_index = {3'b000, lane[0], 1'b1};
+          p_low_index = {3'b101, at_lane[0], 1'b0};
+          p_high_index = {3'b101, at_lane[0], 1'b1};
+          q_low_index = {3'b000, at_lane[0], 1'b0};
+          q_high_index = {3'b000, at_lane[0], 1'b1};
           p_source = 2'd2;
         end else begin
           step.write_kind = WRITE_WORK;
           step.write_row = 2'd0;
-          p_low_index = {3'b001, lane[0], 1'b0};
-          p_high_index = {3'b001, lane[0], 1'b1};
-          q_low_index = {3'b010, lane[0], 1'b0};
-          q_high_index = {3'b010, lane[0], 1'b1};
+          p_low_index = {3'b001, at_lane[0], 1'b0};
+          p_high_index = {3'b001, at_lane[0], 1'b1};
+          q_low_index = {3'b010, at_lane[0], 1'b0};
+          q_high_index = {3'b010, at_lane[0], 1'b1};
         end
       end
     end else begin
@@ -323,9 +334,42 @@ module filter_sequencer #(
       step.write_kind = WRITE_WORK;
       step.write_plane = plane;
       step.write_row = 2'd1;
-      step.write_column = {1'b0, lane[0]};
+      step.write_column = {1'b0, at_lane[0]};
     end
-  end
+
+    decode.step = step;
+    decode.edge_on = edge_on;
+    decode.mb_edge = mb_edge;
+    decode.p_low_index = p_low_index;
+    decode.q_low_index = q_low_index;
+    decode.p_high_index = p_high_index;
+    decode.q_high_index = q_high_index;
+    decode.p_source = p_source;
+  endfunction
+
+  // the step of the current round and lane, decoded when they change
+  plan_t      plan;
+  step_t      step;
+  logic       edge_on;
+  logic       mb_edge;
+  logic [4:0] p_low_index;
+  logic [4:0] q_low_index;
+  logic [4:0] p_high_index;
+  logic [4:0] q_high_index;
+  logic [1:0] p_source;
+  logic [4:0] next_round;
+  logic [1:0] next_lane;
+
+  assign step = plan.step;
+  assign edge_on = plan.edge_on;
+  assign mb_edge = plan.mb_edge;
+  assign p_low_index = plan.p_low_index;
+  assign q_low_index = plan.q_low_index;
+  assign p_high_index = plan.p_high_index;
+  assign q_high_index = plan.q_high_index;
+  assign p_source = plan.p_source;
+  assign next_round = (lane == 2'd3) ? round + 1'b1 : round;
+  assign next_lane = lane + 1'b1;
 
   // a block read waits while a write to it is in the pipeline
   logic hazard;
@@ -350,6 +394,15 @@ module filter_sequencer #(
   assign issue = state == FILTER && wait_count == 2'd0 && !skip && !hazard;
   assign advance = state == FILTER && wait_count == 2'd0 && (skip || !hazard);
   assign last_step = round == 5'd16 && lane == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      plan <= '0;
+    else if (state == LOAD)
+      plan <= decode(5'd0, 2'd0);
+    else if (advance)
+      plan <= decode(next_round, next_lane);
+  end
 
   always_comb begin
     pipe_busy = 1'b0;
@@ -479,8 +532,14 @@ module filter_sequencer #(
   logic main_side;
   logic tb_issue;
 
-  assign main_luma = (issue && step.read_kind == READ_TOP_LUMA) || (release_write && !release_index[2]);
-  assign main_chroma = (issue && step.read_kind == READ_TOP_CHROMA) || (release_write && release_index[2]);
+  // a top-boundary read never meets a hazard, so these skip the hazard check that issue waits on
+  logic top_read_turn;
+
+  assign top_read_turn = state == FILTER && wait_count == 2'd0;
+  assign main_luma = (top_read_turn && step.read_kind == READ_TOP_LUMA)
+                     || (release_write && !release_index[2]);
+  assign main_chroma = (top_read_turn && step.read_kind == READ_TOP_CHROMA)
+                       || (release_write && release_index[2]);
   assign main_side = (state == LOAD && load_count < 3'd4 && has_top) || side_write_active;
   assign tb_issue = tb_active && tb_count < 3'd4 && !main_luma && !main_chroma && !main_side;
 
@@ -578,18 +637,21 @@ module filter_sequencer #(
   logic         result_valid;
   logic [127:0] result_p;
   logic [127:0] result_q;
+  step_t        returned;
   step_t        fetched;
   step_t        finished;
 
-  assign fetched = pipe[2];
+  assign returned = pipe[2];
+  assign fetched = pipe[3];
   assign finished = pipe[DEPTH-1];
 
-  always_comb begin
-    case (fetched.read_kind)
-      READ_WORK: q_block = unrotate(ws_rd_data, rotation(fetched.read_plane, fetched.read_column));
-      READ_TOP_LUMA: q_block = {luma1_read_data, luma0_read_data};
-      READ_TOP_CHROMA: q_block = {chroma_read_data, 64'd0};
-      default: q_block = 128'd0;
+  // the read block waits a cycle here for its strength
+  always_ff @(posedge clk) begin
+    case (returned.read_kind)
+      READ_WORK: q_block <= unrotate(ws_rd_data, rotation(returned.read_plane, returned.read_column));
+      READ_TOP_LUMA: q_block <= {luma1_read_data, luma0_read_data};
+      READ_TOP_CHROMA: q_block <= {chroma_read_data, 64'd0};
+      default: q_block <= 128'd0;
     endcase
   end
 
@@ -781,24 +843,53 @@ module filter_sequencer #(
     end
   end
 
+  // write enables decoded a cycle ahead of the returns
+  logic [3:0] own_load;
+  logic [3:0] top_load;
+  logic       mb_word_load;
+  logic       top_word_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_load <= '0;
+      top_load <= '0;
+      mb_word_load <= 1'b0;
+      top_word_load <= 1'b0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        own_load[r] <= load_return[1] && return_index[1] != 3'd4 && return_index[1][1:0] == 2'(r);
+        top_load[r] <= load_return[1] && return_index[1] != 3'd4 && return_index[1][1:0] == 2'(r)
+                       && has_top;
+      end
+      mb_word_load <= load_return[1] && return_index[1] == 3'd4;
+      top_word_load <= load_return[1] && return_index[1] == 3'd0 && has_top;
+    end
+  end
+
+  // the left column is copied in the first load cycle, before any return overwrites column 3
   always_ff @(posedge clk) begin
-    if (state == IDLE && job_valid && job_ready) begin
+    if (state == LOAD && load_count == 3'd0) begin
       for (int r = 0; r < 4; r++)
         side[16 + r] <= side[4*r + 3];
-      left_word <= mb_word;
     end
 
-    if (load_return[2] && return_index[2] == 3'd4) begin
+    if (state == IDLE && job_valid && job_ready)
+      left_word <= mb_word;
+
+    if (mb_word_load)
       mb_word <= ws_rd_data[8:0];
-    end else if (load_return[2]) begin
-      for (int b = 0; b < 4; b++)
-        side[{1'b0, return_index[2][1:0], 2'(b)}] <= ws_rd_data[32*b +: 31];
-      if (has_top) begin
-        side[{3'b101, return_index[2][1:0]}] <= side_read_data[30:0];
-        if (return_index[2] == 3'd0)
-          top_word <= side_read_data[39:31];
+
+    for (int r = 0; r < 4; r++) begin
+      if (own_load[r]) begin
+        for (int b = 0; b < 4; b++)
+          side[4*r + b] <= ws_rd_data[32*b +: 31];
       end
+      if (top_load[r])
+        side[20 + r] <= side_read_data[30:0];
     end
+
+    if (top_word_load)
+      top_word <= side_read_data[39:31];
   end
 
   // top-boundary requests

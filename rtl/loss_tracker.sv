@@ -104,6 +104,17 @@ module loss_tracker (
 
   assign take_buffer = written_any & ~last_buffer;
 
+  // last column and row, kept in flops for the position compares
+  logic [6:0] last_x;
+  logic [6:0] last_y;
+
+  always_ff @(posedge clk) begin
+    if (picture_take) begin
+      last_x <= cfg_width_mb - 7'd1;
+      last_y <= cfg_height_mb - 7'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pic_width_mb <= 7'd0;
@@ -186,13 +197,13 @@ module loss_tracker (
       picture_last_mb <= 1'b0;
     end else if (start_pending) begin
       next_index <= next_index + 13'd1;
-      if (next_x == pic_width_mb - 7'd1) begin
+      if (next_x == last_x) begin
         next_x <= 7'd0;
         next_y <= next_y + 7'd1;
       end else begin
         next_x <= next_x + 7'd1;
       end
-      picture_last_mb <= (next_x == pic_width_mb - 7'd1) & (next_y == pic_height_mb - 7'd1);
+      picture_last_mb <= (next_x == last_x) & (next_y == last_y);
       previous_qp <= start_qp_effective;
       if (next_x == 7'd0) begin
         column_qp <= start_qp_effective;
@@ -304,7 +315,7 @@ module loss_tracker (
   logic        idle_seen;
   logic        release_last;
 
-  assign release_last = (rec_x[release_slot] == pic_width_mb - 7'd1) & (rec_y[release_slot] == pic_height_mb - 7'd1);
+  assign release_last = (rec_x[release_slot] == last_x) & (rec_y[release_slot] == last_y);
 
   // the writers' idle flags are taken only when they hold for two cycles,
   // so a write handed over in the cycle of the last release is not missed
@@ -347,6 +358,18 @@ module loss_tracker (
     end
   end
 
+  logic [13:0] released_reach;
+
+  // release count plus the picture width. The take comes after the previous picture's last
+  // release and before the new picture's first, so the count is zero there.
+  always_ff @(posedge clk) begin
+    if (picture_take) begin
+      released_reach <= {7'd0, cfg_width_mb};
+    end else if (release_valid) begin
+      released_reach <= released_reach + 14'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     map_write_address <= rec_index[release_slot][12:4];
     map_write_mask <= 32'd3 << {rec_index[release_slot][3:0], 1'b0};
@@ -384,7 +407,6 @@ module loss_tracker (
   logic         head_left_ok;
   logic [2:0]   retry_slot;
   logic         retry_any;
-  logic [13:0]  released_reach;
   logic [13:0]  top_need;
   logic         current_has_top;
   logic         current_has_left;
@@ -404,14 +426,13 @@ module loss_tracker (
   end
 
   // (x, y - 1) and, when it exists, (x + 1, y - 1) released
-  assign released_reach = {1'b0, release_count} + {7'd0, pic_width_mb};
-  assign top_need = {1'b0, rec_index[head]} + {13'd0, rec_x[head] != pic_width_mb - 7'd1};
+  assign top_need = {1'b0, rec_index[head]} + {13'd0, rec_x[head] != last_x};
   assign head_top_ok = (rec_y[head] == 7'd0) | (released_reach > top_need);
   assign head_left_ok = (rec_x[head] == 7'd0) | rec_final[head - 3'd1];
 
   assign current_has_top = (rec_y[current] != 7'd0);
   assign current_has_left = (rec_x[current] != 7'd0);
-  assign current_last_column = (rec_x[current] == pic_width_mb - 7'd1);
+  assign current_last_column = (rec_x[current] == last_x);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -217,10 +217,13 @@ module pixel_writer (
   logic [6:0]   top_mb_x;
   logic [27:0]  top_luma_base;
   logic [27:0]  top_chroma_base;
+  logic [27:0]  top_luma_start;
+  logic [27:0]  top_chroma_start;
   logic [27:0]  top_address;
   logic         top_draining;
   logic         top_start;
   logic [2:0]   top_row;
+  logic         top_row_three;
   logic         top_push;
 
   assign top_free = luma_parts == 3'd0 && chroma_parts == 3'd0;
@@ -234,6 +237,7 @@ module pixel_writer (
       top_draining <= 1'b0;
       top_start <= 1'b0;
       top_row <= '0;
+      top_row_three <= 1'b0;
     end else begin
       top_start <= 1'b0;
       if (top_valid && !top_chroma)
@@ -244,9 +248,11 @@ module pixel_writer (
         top_draining <= 1'b1;
         top_start <= 1'b1;
         top_row <= '0;
+        top_row_three <= 1'b0;
       end
       if (top_push) begin
         top_row <= top_row + 1'b1;
+        top_row_three <= top_row == 3'd2;
         if (top_row == 3'd5) begin
           top_draining <= 1'b0;
           luma_parts <= '0;
@@ -282,10 +288,14 @@ module pixel_writer (
       end
     end
 
+    // the bases and column settle a cycle before top_start, so the starts are summed ahead
+    top_luma_start <= top_luma_base + {21'd0, top_mb_x};
+    top_chroma_start <= top_chroma_base + {21'd0, top_mb_x};
+
     if (top_start)
-      top_address <= top_luma_base + {21'd0, top_mb_x};
-    else if (top_push && top_row == 3'd3)
-      top_address <= top_chroma_base + {21'd0, top_mb_x};
+      top_address <= top_luma_start;
+    else if (top_push && top_row_three)
+      top_address <= top_chroma_start;
     else if (top_push)
       top_address <= top_address + stride;
   end

@@ -99,6 +99,7 @@ module spatial_conceal (
 
   // word sequence: luma rows, then chroma rows as Cb 0, Cb 1, Cr 0, Cr 1
   logic [6:0] word;
+  logic       word_end;
   logic       word_valid;
   logic       advance;
   logic       row_full;
@@ -118,7 +119,8 @@ module spatial_conceal (
     end
   end
 
-  assign word_valid = (state == RUN) & (word != 7'd96);
+  // word_end is word == 96, kept in a flop to take the compare off the state decode
+  assign word_valid = (state == RUN) & ~word_end;
   assign advance = ~row_full | ws_s_gnt;
 
   // stage 1: operands
@@ -151,6 +153,7 @@ module spatial_conceal (
     if (!rst_n) begin
       state <= IDLE;
       word <= 7'd0;
+      word_end <= 1'b0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       row_full <= 1'b0;
@@ -171,6 +174,7 @@ module spatial_conceal (
             has_top <= sp_req_has_top;
             qp <= sp_req_qp;
             word <= 7'd0;
+            word_end <= 1'b0;
             state <= sp_req_has_left ? READ : RUN;
           end
         end
@@ -183,6 +187,7 @@ module spatial_conceal (
           if (advance) begin
             if (word_valid) begin
               word <= word + 7'd1;
+              word_end <= word == 7'd95;
             end
             valid1 <= word_valid;
             valid2 <= valid1;
@@ -194,6 +199,7 @@ module spatial_conceal (
           end
           if (!word_valid && !valid1 && !valid2 && !row_full) begin
             word <= 7'd0;
+            word_end <= 1'b0;
             state <= TAIL;
           end
         end

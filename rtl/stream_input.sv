@@ -75,7 +75,6 @@ module stream_input (
   assign beat_qp = (in_side[37:32] > 6'd51) ? 6'd51 : in_side[37:32];
   assign push = accept & (in_picture | starts_picture) & ~beat_lost;
 
-  assign picture_take = accept & starts_picture;
   assign mb_start = accept & first_beat;
   assign mb_lost = in_side[38];
   assign mb_intra = in_side[31];
@@ -102,13 +101,17 @@ module stream_input (
     end
   end
 
+  // the picture take enables every picture register, so it is decoded from the pins a cycle
+  // ahead and leaves a flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      picture_take <= 1'b0;
       in_picture <= 1'b0;
       beat <= 5'd0;
       lost <= 1'b0;
       slot <= 3'd0;
     end else begin
+      picture_take <= rec_valid & rec_ready & rec_side[39] & ~in_picture_next;
       in_picture <= in_picture_next;
       beat <= beat_next;
       if (mb_start) begin
@@ -206,6 +209,9 @@ module stream_input (
   logic [31:0]  cb_word [2];
   logic [31:0]  cr_word [2];
   logic [4:0]   offset;
+  logic         load;
+  logic [3:0]   write_en;
+  logic [127:0] write_data;
 
   assign head_slot = head[ENTRY-1 -: 3];
   assign head_qp = head[165:160];
@@ -233,44 +239,42 @@ module stream_input (
     endcase
   end
 
-  assign pop = ws_i_gnt & last_phase;
-  assign ws_i_req = head_valid;
 
   always_comb begin
-    ws_i_en = 4'b1111;
-    ws_i_wdata = '0;
+    write_en = 4'b1111;
+    write_data = '0;
     offset = row;
     case (phase)
       2'd0: begin
         for (int b = 0; b < 4; b++) begin
           if (!row[4]) begin
-            ws_i_wdata[32*b +: 32] = luma_word[2'(b) - row[1:0]];
+            write_data[32*b +: 32] = luma_word[2'(b) - row[1:0]];
           end else if (!(2'(b) - row[1:0] > 2'd1)) begin
-            ws_i_wdata[32*b +: 32] = cb_word[1'(2'(b) - row[1:0])];
+            write_data[32*b +: 32] = cb_word[1'(2'(b) - row[1:0])];
           end else begin
-            ws_i_wdata[32*b +: 32] = cr_word[1'(2'(b) - row[1:0])];
+            write_data[32*b +: 32] = cr_word[1'(2'(b) - row[1:0])];
           end
         end
       end
       2'd1: begin
         if (row != 5'd23) begin
           offset = {3'b110, row[3:2]};
-          ws_i_wdata = {1'b0, head_side, 1'b0, side_word[2], 1'b0, side_word[1], 1'b0, side_word[0]};
+          write_data = {1'b0, head_side, 1'b0, side_word[2], 1'b0, side_word[1], 1'b0, side_word[0]};
         end else begin
           offset = 5'd28;
-          ws_i_en = 4'b0001;
-          ws_i_wdata[31:0] = {23'd0, mb_qp_held, mb_intra_held, 2'b00};
+          write_en = 4'b0001;
+          write_data[31:0] = {23'd0, mb_qp_held, mb_intra_held, 2'b00};
         end
       end
       2'd2: begin
         offset = 5'd29;
         for (int m = 0; m < 4; m++) begin
-          ws_i_wdata[32*m +: 32] = {luma_column[4*m+3], luma_column[4*m+2], luma_column[4*m+1], luma_column[4*m]};
+          write_data[32*m +: 32] = {luma_column[4*m+3], luma_column[4*m+2], luma_column[4*m+1], luma_column[4*m]};
         end
       end
       default: begin
         offset = 5'd30;
-        ws_i_wdata = {cr_column[7], cr_column[6], cr_column[5], cr_column[4],
+        write_data = {cr_column[7], cr_column[6], cr_column[5], cr_column[4],
                       cr_column[3], cr_column[2], cr_column[1], cr_column[0],
                       cb_column[7], cb_column[6], cb_column[5], cb_column[4],
                       cb_column[3], cb_column[2], cb_column[1], cb_column[0]};
@@ -278,13 +282,47 @@ module stream_input (
     endcase
   end
 
-  assign ws_i_addr = {4{head_slot, offset}};
+  // The write goes to the working store from flops, because the SRAM pins sample early. A
+  // beat is staged when the stage is empty or its write is granted.
+  logic         stage_valid;
+  logic         stage_last;
+  logic [2:0]   stage_slot;
+  logic [3:0]   stage_en;
+  logic [31:0]  stage_addr;
+  logic [127:0] stage_data;
+
+  assign load = head_valid & (~stage_valid | ws_i_gnt);
+  assign pop = load & last_phase;
+  assign ws_i_req = stage_valid;
+  assign ws_i_en = stage_en;
+  assign ws_i_addr = stage_addr;
+  assign ws_i_wdata = stage_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (load) begin
+      stage_valid <= 1'b1;
+    end else if (ws_i_gnt) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      stage_last <= (row == 5'd23) & (phase == 2'd3);
+      stage_slot <= head_slot;
+      stage_en <= write_en;
+      stage_addr <= {4{head_slot, offset}};
+      stage_data <= write_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= 5'd0;
       phase <= 2'd0;
-    end else if (ws_i_gnt) begin
+    end else if (load) begin
       if (last_phase) begin
         phase <= 2'd0;
         row <= (row == 5'd23) ? 5'd0 : row + 5'd1;
@@ -296,7 +334,7 @@ module stream_input (
 
   // the macroblock's tail words wait for its last row
   always_ff @(posedge clk) begin
-    if (ws_i_gnt && phase == 2'd0) begin
+    if (load && phase == 2'd0) begin
       if (row == 5'd0) begin
         mb_qp_held <= head_qp;
         mb_intra_held <= head_intra;
@@ -318,8 +356,8 @@ module stream_input (
       mb_written <= 1'b0;
       mb_written_slot <= 3'd0;
     end else begin
-      mb_written <= ws_i_gnt & (row == 5'd23) & (phase == 2'd3);
-      mb_written_slot <= head_slot;
+      mb_written <= ws_i_gnt & stage_last;
+      mb_written_slot <= stage_slot;
     end
   end
 

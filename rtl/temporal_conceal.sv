@@ -73,6 +73,7 @@ module temporal_conceal (
   localparam logic [1:0] LS_WAIT = 2'd0;
   localparam logic [1:0] LS_ALIAS = 2'd1;
   localparam logic [1:0] LS_ISSUE = 2'd2;
+  localparam logic [1:0] LS_DECIDE = 2'd3;
 
   localparam logic [2:0] B_WAIT = 3'd0;
   localparam logic [2:0] B_COST = 3'd1;
@@ -119,11 +120,14 @@ module temporal_conceal (
     return by1;
   endfunction
 
+  // picture limits from flops, since the clamp stage has no room for the decrement
   logic [6:0] width_m1;
   logic [6:0] height_m1;
 
-  assign width_m1 = pic_width_mb - 7'd1;
-  assign height_m1 = pic_height_mb - 7'd1;
+  always_ff @(posedge clk) begin
+    width_m1 <= pic_width_mb - 7'd1;
+    height_m1 <= pic_height_mb - 7'd1;
+  end
 
   // context state
   logic [3:0]          ctx_alloc;
@@ -218,6 +222,7 @@ module temporal_conceal (
   logic [4:0]  l_read;
   logic        spec_ok;
   logic [1:0]  alias_slot;
+  logic [1:0]  alias_q;
   logic        l_finish;
 
   logic [1:0]  e_ptr;
@@ -276,8 +281,8 @@ module temporal_conceal (
         end
       end
 
-      if (l_state == LS_ALIAS) begin
-        ctx_left_alias[l_ptr] <= alias_slot;
+      if (l_state == LS_DECIDE) begin
+        ctx_left_alias[l_ptr] <= alias_q;
       end
 
       if (l_finish) begin
@@ -334,6 +339,10 @@ module temporal_conceal (
     end
   end
 
+  always_ff @(posedge clk) begin
+    alias_q <= alias_slot;
+  end
+
   assign spec_ok = l_state == LS_WAIT
                    && ctx_alloc[l_ptr]
                    && ctx_has_left[l_ptr]
@@ -370,8 +379,8 @@ module temporal_conceal (
           end
         end
       end
-      LS_ALIAS: begin
-        l_finish = alias_slot != 2'd0;
+      LS_DECIDE: begin
+        l_finish = alias_q != 2'd0;
       end
       LS_ISSUE: begin
         l_finish = issue_adv && pick_src == SRC_LEFT && l_last;
@@ -396,7 +405,10 @@ module temporal_conceal (
           end
         end
         LS_ALIAS: begin
-          if (alias_slot == 2'd0) begin
+          l_state <= LS_DECIDE;
+        end
+        LS_DECIDE: begin
+          if (alias_q == 2'd0) begin
             l_state <= LS_ISSUE;
           end else begin
             l_state <= LS_WAIT;
@@ -410,9 +422,6 @@ module temporal_conceal (
               l_state <= LS_WAIT;
             end
           end
-        end
-        default: begin
-          l_state <= LS_WAIT;
         end
       endcase
       if (l_finish) begin
@@ -576,6 +585,15 @@ module temporal_conceal (
   logic [3:0]  s1_row;
   logic [9:0]  s1_tag;
 
+  logic        sv_valid;
+  logic        sv_chroma;
+  logic        sv_col;
+  logic [9:0]  sv_tag;
+  logic [12:0] sv_vx;
+  logic [10:0] sv_vy;
+  logic [13:0] sv_x_base;
+  logic [12:0] sv_y_base;
+
   logic        s2_valid;
   logic        s2_chroma;
   logic        s2_col;
@@ -698,6 +716,7 @@ module temporal_conceal (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      sv_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
@@ -707,7 +726,8 @@ module temporal_conceal (
     end else begin
       if (issue_adv) begin
         s1_valid <= pick_valid;
-        s2_valid <= s1_valid;
+        sv_valid <= s1_valid;
+        s2_valid <= sv_valid;
         s3_valid <= s2_valid;
         s4_valid <= s3_valid;
         out_valid <= s4_valid;
@@ -728,11 +748,19 @@ module temporal_conceal (
       s1_row <= pick_row;
       s1_tag <= {pick_src == SRC_WIN || pick_group_start, pick_ctx, pick_kind, pick_index};
 
-      s2_chroma <= s1_chroma;
-      s2_col <= s1_col;
-      s2_tag <= s1_tag;
-      s2_x0 <= pos_x_base + {pos_vx[12], pos_vx};
-      s2_y0 <= pos_y_base + {{2{pos_vy[10]}}, pos_vy};
+      sv_chroma <= s1_chroma;
+      sv_col <= s1_col;
+      sv_tag <= s1_tag;
+      sv_vx <= pos_vx;
+      sv_vy <= pos_vy;
+      sv_x_base <= pos_x_base;
+      sv_y_base <= pos_y_base;
+
+      s2_chroma <= sv_chroma;
+      s2_col <= sv_col;
+      s2_tag <= sv_tag;
+      s2_x0 <= sv_x_base + {sv_vx[12], sv_vx};
+      s2_y0 <= sv_y_base + {{2{sv_vy[10]}}, sv_vy};
 
       s3_chroma <= s2_chroma;
       s3_tag <= s2_tag;
@@ -976,18 +1004,24 @@ module temporal_conceal (
   assign written = (wq_valid && wq_kind == KIND_REF) || (land && group_end && land_kind == KIND_CAND);
   assign written_ctx = wq_valid ? wq_ctx : land_ctx;
 
+  // A group start is counted a cycle after its issue, to keep the issue handshake out of the
+  // counters. Its landing and the stream's done flag are always later than that.
+  logic [3:0] group_issued;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_issued <= 4'd0;
       for (int k = 0; k < 4; k++) begin
         ctx_pending[k] <= 5'd0;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
+        group_issued[k] <= issue_adv && pick_group_start && pick_ctx == 2'(k);
         if (accept && alloc_ptr == 2'(k)) begin
           ctx_pending[k] <= 5'd1;
         end else begin
           ctx_pending[k] <= ctx_pending[k]
-                            + {4'd0, issue_adv && pick_group_start && pick_ctx == 2'(k)}
+                            + {4'd0, group_issued[k]}
                             - {4'd0, written && written_ctx == 2'(k)};
         end
       end
