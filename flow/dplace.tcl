@@ -14,16 +14,20 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing|no objects).
 }
 
 # electrical repair, then legal rows
+# scan_en and test_mode are constant under the functional case analysis, and repair skips
+# constant nets, so they are freed for this repair to get buffer trees for the test modes
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 800
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 
-# setup repair on the placed netlist; the worst tenth of the failing endpoints is worked on
+# setup repair on the placed netlist, every failing endpoint, with 50 ps of margin
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $place(repair_tns) -setup_margin 0.0
+repair_timing -setup -repair_tns $place(repair_tns) -setup_margin 0.05
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

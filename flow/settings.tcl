@@ -60,7 +60,7 @@ set grid(sram_m5_offset) 4.0
 # placement
 set place(density) 0.60
 set place(routability) 1
-set place(repair_tns) 10
+set place(repair_tns) 100
 set place(layer_adjust) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # spare cells
