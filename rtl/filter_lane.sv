@@ -13,8 +13,8 @@ module filter_lane (
   // line order p3 p2 p1 p0 q0 q1 q2 q3 from bit 0 up; filter equations of
   // ITU-T H.264, filtering process for edges (sections 8.7.2.3 and 8.7.2.4)
 
-  function automatic logic [7:0] abs_diff(input logic [7:0] a, input logic [7:0] b);
-    abs_diff = (a > b) ? a - b : b - a;
+  function automatic logic closer_than(input logic [7:0] a, input logic [7:0] b, input logic [7:0] limit);
+    closer_than = ({1'b0, a} < {1'b0, b} + {1'b0, limit}) && ({1'b0, b} < {1'b0, a} + {1'b0, limit});
   endfunction
 
   function automatic logic [7:0] clip_pixel(input logic [9:0] value);
@@ -45,7 +45,6 @@ module filter_lane (
   assign q3 = in_line[63:56];
 
   // decision
-  logic [7:0]  gap;
   logic        filter;
   logic        ap;
   logic        aq;
@@ -56,12 +55,13 @@ module filter_lane (
   logic [9:0]  q1_sum;
   logic [8:0]  average;
 
-  assign gap = abs_diff(p0, q0);
-  assign filter = (in_bs != 3'd0) & (gap < in_alpha) & (abs_diff(p1, p0) < {3'd0, in_beta})
-                  & (abs_diff(q1, q0) < {3'd0, in_beta});
-  assign ap = ~in_chroma & (abs_diff(p2, p0) < {3'd0, in_beta});
-  assign aq = ~in_chroma & (abs_diff(q2, q0) < {3'd0, in_beta});
-  assign near = gap < in_alpha_near;
+  // |a - b| < t is tested as a < b + t and b < a + t, two sums in parallel, to keep the
+  // decision shallow
+  assign filter = (in_bs != 3'd0) & closer_than(p0, q0, in_alpha) & closer_than(p1, p0, {3'd0, in_beta})
+                  & closer_than(q1, q0, {3'd0, in_beta});
+  assign ap = ~in_chroma & closer_than(p2, p0, {3'd0, in_beta});
+  assign aq = ~in_chroma & closer_than(q2, q0, {3'd0, in_beta});
+  assign near = closer_than(p0, q0, in_alpha_near);
 
   // tc0, tc0 + 1 and tc0 + 2 are formed ahead of the late ap and aq
   logic [4:0] tc_one;
