@@ -58,9 +58,51 @@ buffers and ties.
      - 2.968 mm2 with macros, 48% of the core
      - 52,850 synthesized, 3,021 clock buffers (12 for the SRAMs) and 576 repair buffers added
 
+   * - `groute_trial`_
+     - global route of the cts_groute tree, 8 congestion iterations
+     - not timed
+     - not timed
+     - not timed
+     - 5,219 (largest 7 tracks), mostly in channel A
+     - not run
+     - as cts_groute
+     - as cts_groute
+
+   * - `place_timing`_, run 1
+     - detailed placement, RTL timing changes
+     - -0.674
+     - not recorded
+     - -0.667
+     - not routed
+     - not run
+     - 2.932 mm2 with macros
+     - 54,701 synthesized
+
+   * - `place_timing`_, run 3
+     - detailed placement, lane decision as parallel sums
+     - -0.171
+     - -0.78
+     - -0.663
+     - not routed
+     - not run
+     - 1.597 mm2 cells, 62.3% of the L
+     - 55,101 synthesized
+
+   * - `place_timing`_, run 2
+     - detailed placement, repair of every endpoint
+     - -0.429
+     - not recorded
+     - -0.667
+     - not routed
+     - not run
+     - as run 1
+     - 54,701 synthesized
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
+.. _groute_trial: groute_trial.rst
+.. _place_timing: place_timing.rst
 
 Records
 -------
@@ -70,3 +112,9 @@ Records
 - `pdn_metal5 <pdn_metal5.rst>`_: why Metal5 carries no stripes over the standard cells.
 - `cts_groute <cts_groute.rst>`_: clock tree with the SRAM branch and the clock gate moved onto the
   register tree, timing after repair, and a global route that did not finish.
+- `groute_trial <groute_trial.rst>`_: global route of the trial tree, overflow by region.
+- `place_timing <place_timing.rst>`_: the RTL and flow changes that brought placed timing to the
+  5% bar, and the strength reserve.
+- `own_checks <own_checks.rst>`_: the scan shift simulation and the four-state reset check.
+- `lanes <lanes.rst>`_: the filter lane count.
+- `a1_dry_run <a1_dry_run.rst>`_: the A1 changes mapped onto spare cells.
