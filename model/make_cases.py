@@ -229,7 +229,8 @@ class Case:
         expect = []
         lines = []
         for result in self.pictures:
-            lines.append("%016x" % (len(result.writes) | result.concealed << 16 | result.status << 32))
+            lines.append("%016x" % (len(result.writes) | result.concealed << 16 | result.status << 32
+                                    | early_left_groups(result) << 36 | read_beats(result) << 40))
             expect += ["%08x%032x" % (address, int.from_bytes(data, "little"))
                        for address, data in result.writes]
         params = [len(self.beats), len(self.ring), len(self.pictures), len(expect),
@@ -319,8 +320,22 @@ def case_scattered():
         picture(rng, scene, 5, 4, (3, 1), lost=lost1, qp_lost={(2, 0): 0, (4, 1): 51, (1, 3): 63}),
         picture(rng, scene, 5, 4, (5, 3), lost=lost2, qp_lost={(1, 1): 51, (3, 2): 0}),
     ]
+
+    # row 2 lost beneath vectors that round to zero, so each request fetches one candidate
+    # and runs ahead of the winner copies
+    def still(x, y):
+        if y == 1:
+            return random_inter(rng, filter_qp(rng), vector=(rng.randint(-2, 1), rng.randint(-2, 1)),
+                                split_share=0.0)
+        return random_inter(rng, filter_qp(rng))
+
+    lost4 = {(x, 2) for x in range(5)}
+    specs += [picture(rng, scene, 5, 4, (6, 2), make=still),
+              picture(rng, scene, 5, 4, (7, 2), lost=lost4, make=still)]
     case.beats = stream(rng, specs)
     case.run()
+    entries = case.pictures[4].log
+    assert all(e["mode"] == TEMPORAL and len(e["candidates"]) == 1 for e in entries)
     return case
 
 
@@ -407,6 +422,23 @@ def unique_beat(case, beats, exclude):
 def entry_reads(entry):
     reads = [read for candidate in entry["candidates"] for read in candidate["reads"]]
     return reads + entry.get("copy_reads", [])
+
+
+def read_beats(result):
+    return sum(len(read) for entry in result.log for read in entry_reads(entry))
+
+
+def early_left_groups(result):
+    """Failed winner copies whose right neighbour tries temporal concealment.
+
+    That neighbour fetches its left candidate with the winner's vector before the copy fails,
+    and the model never makes those reads.
+    """
+    attempted = {(entry["x"], entry["y"]) for entry in result.log if entry["candidates"]}
+    count = sum(1 for entry in result.log
+                if entry["copy_failed"] and (entry["x"] + 1, entry["y"]) in attempted)
+    assert count < 16, count
+    return count
 
 
 def poison_candidate(case, picture_number, skip=()):
@@ -515,8 +547,16 @@ def case_full_row():
     specs = [picture(rng, wide, 120, 1, (0, 0), lost=lost0),
              picture(rng, small, 4, 3, (0, 0)),
              picture(rng, small, 4, 3, (2, 2), lost=lost2)]
+
+    # one column, where every macroblock is in column 0 and in the last column
+    narrow = Scene(rng, 1, 5)
+    case.ring += config_writes(3, 1, 5, default_qp=27, **planes(1936))
+    lost4 = {(0, 0), (0, 2), (0, 3)}
+    specs += [picture(rng, narrow, 1, 5, (0, 0)),
+              picture(rng, narrow, 1, 5, (1, 2), lost=lost4)]
     case.beats = stream(rng, specs)
     case.run()
+    assert [e["mode"] for e in case.pictures[4].log] == [TEMPORAL] * 3
     return case
 
 

@@ -194,3 +194,23 @@ def test_tie_takes_earliest_candidate():
 def test_buffer_alternation():
     pictures = flat_case(set())
     assert pictures[0].status == 0 and pictures[0].buffer == 0 and pictures[1].buffer == 1
+
+
+# read beats that the testbench expects
+
+def test_read_beats_of_one_concealment():
+    pictures = flat_case({(1, 1)})
+
+    # three candidate rows of two beats and the aligned zero row, 16 column beats each,
+    # then 24 copy rows of two beats
+    assert mc.read_beats(pictures[1]) == 3 * 18 + 17 + 24 * 2
+    assert mc.early_left_groups(pictures[1]) == 0
+
+
+def test_early_left_candidate_after_failed_copy():
+    result = mc.case_edges().pictures[1]
+    failed = next(entry for entry in result.log if entry["copy_failed"])
+    right = next(entry for entry in result.log
+                 if (entry["x"], entry["y"]) == (failed["x"] + 1, failed["y"]))
+    assert right["candidates"]
+    assert mc.early_left_groups(result) == 1

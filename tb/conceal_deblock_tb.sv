@@ -8,6 +8,7 @@ module conceal_deblock_tb;
   localparam int MAX_EXPECT = 65536;
   localparam int MAX_POISON = 4096;
   localparam int MAX_OUTSTANDING = 32;
+  localparam int EARLY_LEFT_BEATS = 34;
   localparam real RESET_NS = 200.0;
   localparam real SETTLE_NS = 1000.0;
   localparam real RING_HALF_NS = 10.0;
@@ -221,6 +222,7 @@ module conceal_deblock_tb;
   int write_errors_total = 0;
   int write_errors_since_reset = 0;
   int read_errors_total = 0;
+  int read_beats = 0;
   longint last_start_cycle = -100;
   realtime irq_times [$];
   realtime core_reset_release = -1.0;
@@ -442,6 +444,7 @@ module conceal_deblock_tb;
     if (picture_checked) start_times[picture_ordinal] = $realtime;
     written.delete();
     expect_of.delete();
+    read_beats = 0;
     if (picture_checked)
       for (int i = expect_first[picture_ordinal]; i < expect_first[picture_ordinal + 1]; i++) begin
         bit [27:0] key;
@@ -562,6 +565,9 @@ module conceal_deblock_tb;
     written[key] = 1;
     if (picture_checked && !expect_of.exists(key))
       fail($sformatf("write to 0x%08h, which the picture does not write", address));
+    else if (picture_checked && data !== expect_lines[expect_of[key]][127:0])
+      fail($sformatf("write to 0x%08h carries %032h, expected %032h", address, data,
+                     expect_lines[expect_of[key]][127:0]));
     if (!picture_open) fail($sformatf("write to 0x%08h outside a picture", address));
     memory[key] = data;
     response.response = write_poison.exists(key) ? 2'b10 : 2'b00;
@@ -598,6 +604,7 @@ module conceal_deblock_tb;
         if (fs_arlen) check_read_address(fs_araddr + 16);
         read_queue.push_back(request);
         reads_outstanding++;
+        read_beats += 1 + int'(fs_arlen);
         if (reads_outstanding > MAX_OUTSTANDING) fail("more than 32 reads outstanding");
       end
 
@@ -682,6 +689,11 @@ module conceal_deblock_tb;
     if (written.size() != int'(summary[15:0]))
       fail($sformatf("picture %0d: %0d locations written, expected %0d", picture_ordinal, written.size(),
                      summary[15:0]));
+    // a left candidate fetched with a winner whose copy then fails is read but never needed
+    if (read_beats < int'(summary[63:40])
+        || read_beats > int'(summary[63:40]) + EARLY_LEFT_BEATS * int'(summary[39:36]))
+      fail($sformatf("picture %0d: %0d read beats, expected %0d and at most %0d early left candidates",
+                     picture_ordinal, read_beats, summary[63:40], summary[39:36]));
     mismatches = 0;
     for (int i = expect_first[picture_ordinal]; i < expect_first[picture_ordinal + 1]; i++) begin
       bit [27:0] key;
