@@ -109,6 +109,7 @@ proc register_mean {} {
 proc tree_taps {} {
   set taps {}
   foreach tap [clock_buffers [[[ord::get_db_block] findBTerm clk] getNet]] {
+    if {[string match sram_clkbuf_* [$tap getName]]} continue
     lappend taps $tap [arrival [$tap getName]/X slow]
   }
   return $taps
@@ -177,6 +178,33 @@ foreach {inst buffer clock_pins} $sram_buffers {
 }
 estimate_parasitics -placement
 
+# Branches still more than 60 ps off the target are tuned by the size of their buffer, which moves
+# the advance by tens of picoseconds without changing the wires.
+proc tune_srams {rounds} {
+  global sram_buffers sram_advance register_mean
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach {inst buffer clock_pins} $sram_buffers {
+      set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
+      set advance [expr {$register_mean - [arrival $pin slow]}]
+      set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
+      if {$advance > $sram_advance + 0.06 && $size > 0} {
+        incr size -1
+      } elseif {$advance < $sram_advance - 0.06 && $size < [llength $sizes] - 1} {
+        incr size
+      } else {
+        continue
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      puts [format "round %d: %s %.3f ns ahead, buffer now %s" $round [$inst getName] $advance [lindex $sizes $size]]
+      incr changed
+    }
+    estimate_parasitics -placement
+    if {!$changed} break
+  }
+}
+
 # tree legal before timing
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -187,6 +215,8 @@ set ::clock_tree_built 1
 tee -file $out/sdc.log {read_sdc constraints/conceal_deblock.sdc}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set register_mean [register_mean]
+tune_srams 4
 tee -file $out/tree.txt {report_clock_skew}
 
 # electrical, setup and hold repair at both corners

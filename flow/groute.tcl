@@ -15,11 +15,6 @@ foreach {layer adjustment} $place(layer_adjust) {
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
 
-# antennas
-tee -file $out/antenna_before.txt {check_antennas}
-repair_antennas -iterations 3
-tee -file $out/antenna.txt {check_antennas}
-
 # macro-row gaps
 # Rows are the macros that overlap in y, joined across the 3.78 um back-to-back spacing. A gap is
 # the free span between two neighbouring macro columns of a row, over the full height of the row.
