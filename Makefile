@@ -10,7 +10,7 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute clock-report signoff-early check-floorplan picture FORCE
+.PHONY: synth floorplan place cts groute route eco final gds signoff clock-report signoff-early check-floorplan picture FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -18,6 +18,10 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
 
 # each stage reruns when the content of its script, settings or input changes
 $(BUILD)/synth/stamp: FORCE
@@ -63,6 +67,37 @@ $(BUILD)/groute/stamp: FORCE
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/stamp $(BUILD)/cts/$(TOP).odb
 	$(OPENROAD) flow/groute.tcl > $(BUILD)/groute/groute.log 2>&1 || (tail -5 $(BUILD)/groute/groute.log; exit 1)
 	klayout -zz -r flow/layout_pictures.py -rd stage=$(BUILD)/groute -rd layout_png=$(BUILD)/groute/layout.png -rd congestion_png=$(BUILD)/groute/congestion.png
+
+$(BUILD)/route/stamp: FORCE
+	@$(STAMP) $@ flow/route.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/groute/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp $(BUILD)/groute/$(TOP).odb
+	$(OPENROAD) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -5 $(BUILD)/route/route.log; exit 1)
+
+$(BUILD)/eco/stamp: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/route/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp $(BUILD)/route/$(TOP).odb
+	STAGE=route $(OPENROAD) flow/extract.tcl > $(BUILD)/route/extract.log 2>&1 || (tail -5 $(BUILD)/route/extract.log; exit 1)
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -5 $(BUILD)/eco/eco.log; exit 1)
+
+$(BUILD)/final/stamp: FORCE
+	@$(STAMP) $@ flow/final.tcl flow/gds.py $(COMMON) $(BUILD)/eco/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/eco/$(TOP).odb
+	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
+	STAGE=final $(OPENROAD) flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 || (tail -5 $(BUILD)/final/extract.log; exit 1)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
+	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final/$(TOP).def -rd gds_path=$@ -rd top=$(TOP) > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)
+	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/final/$(TOP).def -rd png=$(BUILD)/final/layout.png
+
+# the whole design from a clean checkout to GDS, then sign-off and the own checks; the sign-off
+# verdict is the run's result, and each own check still runs after a failing sign-off
+signoff: gds
+	signoff run signoff/conceal_deblock.toml --out build/signoff/conceal_deblock -j $(THREADS); \
+	status=$$?; \
+	python3 scripts/scan_shift.py --odb $(BUILD)/final/$(TOP).odb --out $(BUILD)/scan_shift_final --threads $(THREADS) || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD)/final/$(TOP).odb || status=1; \
+	STAGE=final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || status=1; \
+	python3 scripts/reset_xcheck.py --out $(BUILD)/reset_xcheck || status=1; \
+	exit $$status
 
 clock-report: cts
 	STAGE=cts $(OPENROAD) scripts/clock_report.tcl

@@ -630,6 +630,13 @@ Wrappers
 
 The macro inside each SRAM wrapper is instance ``u_macro``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit efc5f0e, the last commit that changed ``rtl/``. From there an RTL change
+needs a reason from a report, a review or a failing test, and its commit message gives it. The
+synthesized area at freeze and the outline that it gives are in the outline table below.
+
 Floorplan
 ---------
 
@@ -640,31 +647,39 @@ buffers that synthesis inserts removed, at a starting utilization of 52% over th
 
 .. code-block:: text
 
-   core area (L)  = (cells + macros) / 0.52 = (1.081 + 1.337) mm2 / 0.52 = 4.65 mm2
-   core height    = 4.65 mm2 / (0.75 x 2440 um) = 2541 um
-   die            = 2460 x 2562.84 um (core height plus 2 x 10 um, rounded up to 7.56 um)
-   notch corner   = (1230.00, 1281.42) um
+   core area (L)  = (cells + macros) / 0.52 = (1.119 + 1.337) mm2 / 0.52 = 4.72 mm2
+   core height    = 4.72 mm2 / (0.75 x 2440 um) = 2581 um
+   die            = 2460 x 2608.20 um (core height plus 2 x 10 um, rounded up to 7.56 um)
+   notch corner   = (1230.00, 1304.10) um
 
 The core is the die less 10 um on every side, snapped to the site grid (0.48 x 3.78 um). The
 width is set by the macro rows. A full-width row holds two 702.8 um working-store macros and a
 784.5 um macro (2190 um) with their gaps, and a half-width row holds one 784.5 um macro. The
 height gives at least 100 um to each of the channels named below, and the rows never set it.
 
-.. list-table:: outline (run at the first synthesis of the RTL)
+.. list-table:: outline at RTL freeze
    :header-rows: 1
 
    * - figure
      - value
-   * - die
-     - 2460.00 x 2562.84 um, six corners
+   * - die bounding box
+     - 2460.00 x 2608.20 um
+   * - die area (L)
+     - 4.812 mm2, six corners
    * - core bounding box
-     - (10.08, 11.34) to (2449.92, 2551.50) um
+     - (10.08, 11.34) to (2449.92, 2596.86) um
+   * - core area (L)
+     - 4.709 mm2
    * - standard cells, synthesized (buffers removed)
-     - 1.081 mm2
+     - 1.119 mm2, 55,101 logic cells
    * - macros
      - 1.337 mm2
    * - utilization over the L at the floorplan
      - 52%
+
+The first synthesis of the RTL gave 1.081 mm2 of cells and a die of 2460 x 2562.84 um. The timing
+changes before freeze added 0.038 mm2, and the floorplan follows the synthesized area, so the die
+grew by 45.36 um in height.
 
 Macro rows
 ~~~~~~~~~~
@@ -855,33 +870,50 @@ clocks a clock gate from a short tree of its own, as it does macros, so the gate
 then moved to the register-tree buffer that arrives one gated-subtree delay ahead of the mean
 register arrival. The SRAM clock pins are kept off the tree while it is built. Each macro then gets
 one buffer, whose input is tapped from the register tree at the arrival that gives the advance
-above. The stage measures the branch and taps it again once.
+above. The stage measures the branch and taps it again once. A branch that is then more than 60 ps
+from 1.0 ns changes the size of its buffer, one step from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at a
+time, which keeps the wires as they are. This runs before timing repair, so that repair sees the
+final branches.
 
-.. list-table:: clock tree of the run cts_groute, placement parasitics
+.. list-table:: clock tree of the run cts_tuned, placement parasitics
    :header-rows: 1
 
    * - figure
      - slow corner
      - fast corner
    * - ``clk`` mean register arrival
-     - 3.015 ns
-     - 1.540 ns
+     - 3.001 ns
+     - 1.533 ns
    * - ``clk`` register skew
-     - 0.513 ns
-     - 0.305 ns
+     - 0.418 ns
+     - 0.262 ns
    * - ``ring_clk`` mean register arrival
-     - 1.142 ns
-     - 0.589 ns
+     - 0.970 ns
+     - 0.507 ns
    * - ``ring_clk`` register skew
-     - 0.248 ns
-     - 0.179 ns
+     - 0.319 ns
+     - 0.195 ns
    * - SRAM clock advance
-     - 0.892 to 1.175 ns
-     - 0.363 to 0.552 ns
+     - 0.914 to 1.070 ns
+     - 0.374 to 0.508 ns
 
-The advance is outside its window at four pins of three macros at the slow corner, since repair
-after the taps changed the tree. ``scripts/clock_report.tcl`` gives these figures and fails when a
-clock net has more than eight loads or an SRAM clock pin is outside its window.
+``scripts/clock_report.tcl`` gives these figures and fails when a clock net has more than eight
+loads or an SRAM clock pin is outside its window.
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to Metal5, and TopMetal1 carries only the supply stripes.
+Placement reserves 65% of Metal2 and 50% of Metal3 for pin access over the rows. Global routing
+reserves 50% and 40%, since with the clock tree the larger reserve left overflow, and 15% of
+Metal4 and Metal5 in both. The non-default rules that the tree builder puts on 28 trunk nets are
+removed before global routing, because the router otherwise drops them one at a time while
+congested.
+
+Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
+repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
+because the decap cells break the kit's rule M1.b. The last timing misses are repaired in a
+scripted ECO stage on the routed database, against parasitics extracted from the routes.
 
 Scan
 ----

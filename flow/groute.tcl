@@ -9,11 +9,50 @@ set_propagated_clock [all_clocks]
 set out $build/groute
 file mkdir $out
 
-# global route
-foreach {layer adjustment} $place(layer_adjust) {
+# The tree's non-default rules (double spacing) go before routing: with them the router ran 150
+# congestion iterations, dropping one rule at a time, and still had overflow.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules removed from $ndr_nets nets"
+
+# Global route reserves less of Metal2 and Metal3 than placement does. With placement's 0.65 and
+# 0.5 the clock tree's nets left overflow after 150 congestion iterations; with 0.5 and 0.4 the
+# router ended with none.
+set adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
+
+# Repair on the global routes. Nets that cross a macro row must go round it through a gap, which
+# the placement estimate does not see: such nets read up to 3 ns late at the first global route.
+set_dont_use $dont_use
+estimate_parasitics -global_routing
+tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
+tee -file $out/timing_before_repair.txt -append {report_worst_slack -min -digits 3}
+tee -file $out/timing_before_repair.txt -append {report_tns -max -digits 3}
+repair_design
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/overflow_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 20
+repair_timing -hold -hold_margin 0.03 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $out/overflow_repair_timing.rpt
+global_connect
+tee -file $out/check_placement.txt {check_placement -verbose}
+
+write_stage groute
+write_guides $out/$design_name.guide
 
 # macro-row gaps
 # Rows are the macros that overlap in y, joined across the 3.78 um back-to-back spacing. A gap is
@@ -58,9 +97,9 @@ foreach row [lsort -integer -index 0 $rows] {
 # Each guide adds one track to every gcell that it covers, on its own layer. A net crosses a row
 # through a gap when one of its Metal2 or Metal4 guides spans the middle of the row inside the gap.
 set tech [[ord::get_db] getTech]
-set grid [$block getGCellGrid]
-set xs [$grid getGridX]
-set ys [$grid getGridY]
+set gcell_grid [$block getGCellGrid]
+set xs [$gcell_grid getGridX]
+set ys [$gcell_grid getGridY]
 set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
 set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
 array unset usage
@@ -103,7 +142,7 @@ foreach gap $gaps {
   foreach layer {Metal2 Metal4} {
     set nets [expr {[info exists crossing($index,$layer)] ? $crossing($index,$layer) : 0}]
     set tracks [expr {($x1 - $x0) / [[$tech findLayer $layer] getPitchX]}]
-    set usable [expr {$tracks * (1.0 - [dict get $place(layer_adjust) $layer])}]
+    set usable [expr {$tracks * (1.0 - [dict get $adjustments $layer])}]
     append line [format "  %s %d nets, %d tracks, %d after adjustment, %.0f%%" $layer $nets \
       $tracks [expr {int($usable)}] [expr {100.0 * $nets / $usable}]]
   }
@@ -132,14 +171,20 @@ foreach key [array names usage] {
   } else {
     set tracks [expr {$step_y / double([$routing getPitchY])}]
   }
-  set adjust [expr {[dict exists $place(layer_adjust) $layer] ? [dict get $place(layer_adjust) $layer] : 1.0}]
+  set adjust [expr {[dict exists $adjustments $layer] ? [dict get $adjustments $layer] : 1.0}]
   puts $file "$layer,[expr {$gx * $step_x}],[expr {$gy * $step_y}],$usage($key),[format %.2f [expr {$tracks * (1.0 - $adjust)}]]"
 }
 close $file
 
 # outline, macros and cell area for the pictures
 set file [open $out/outline.txt w]
-puts $file "die [join [lmap point [[$block getDieAreaPolygon] getPoints] {list [$point getX] [$point getY]}]]"
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend corners [$point getX] [$point getY]
+}
+puts $file "die $corners"
 foreach inst [sram_instances] {
   set box [$inst getBBox]
   regexp {\.u_([a-z_0-9]+)\.u_macro$} [$inst getName] -> label
@@ -175,6 +220,4 @@ foreach command {
   tee -file $out/timing.txt -append $command
 }
 
-write_stage groute
-write_guides $out/$design_name.guide
 write_def $out/$design_name.def

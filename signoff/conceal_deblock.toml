@@ -1,10 +1,13 @@
 include = "signoff/conceal_deblock.limits.toml"
 design = "design.json"
 
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/conceal_deblock.v"
-odb = "build/final/conceal_deblock.odb"
-gds = "build/final/conceal_deblock.gds"
+odb = "$final/conceal_deblock.odb"
+gds = "$final/conceal_deblock.gds"
 
 [[mode]]
 name = "func"
