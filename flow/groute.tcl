@@ -31,6 +31,8 @@ global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt
 
 # Repair on the global routes. Nets that cross a macro row must go round it through a gap, which
 # the placement estimate does not see: such nets read up to 3 ns late at the first global route.
+# Hold is left to the routed ECO, since hold repair here reroutes after every buffer and managed
+# about one buffer a minute.
 set_dont_use $dont_use
 estimate_parasitics -global_routing
 tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
@@ -43,7 +45,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/overflow_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 20
-repair_timing -hold -hold_margin 0.03 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 set_placement_padding -global -left 0 -right 0

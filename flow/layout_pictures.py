@@ -69,12 +69,16 @@ congestion = {}
 with open(stage + "/cells.csv") as table:
     for row in csv.DictReader(table):
         density[(int(row["x"]), int(row["y"]))] = float(row["area"]) / (step_x * step_y * 1e-6)
+# Metal2 and Metal3 guides include the pin-access patches of every cell, so they count each net
+# again at every pin; the map shows the upper layers, which carry the through-routes
 with open(stage + "/usage.csv") as table:
     for row in csv.DictReader(table):
+        if row["layer"] not in ("Metal4", "Metal5"):
+            continue
         key = (int(row["x"]), int(row["y"]))
         tracks = float(row["tracks"])
         if tracks > 0:
             congestion[key] = max(congestion.get(key, 0.0), float(row["nets"]) / tracks)
 
 draw(layout_png, density, 1.0, "cell density 0 to 100%")
-draw(congestion_png, congestion, 1.0, "highest layer use 0 to 100% of adjusted tracks")
+draw(congestion_png, congestion, 1.0, "Metal4 and Metal5 use, 0 to 100% of adjusted tracks")
