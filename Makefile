@@ -10,7 +10,7 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route eco final gds signoff clock-report signoff-early check-floorplan picture FORCE
+.PHONY: synth floorplan place cts groute route eco eco-size final gds signoff clock-report signoff-early check-floorplan picture FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -20,6 +20,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
+eco-size: $(BUILD)/eco_size/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -79,9 +80,15 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp $(BUILD)/route/$(TOP).odb
 	STAGE=route $(OPENROAD) flow/extract.tcl > $(BUILD)/route/extract.log 2>&1 || (tail -5 $(BUILD)/route/extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -5 $(BUILD)/eco/eco.log; exit 1)
 
+$(BUILD)/eco_size/stamp: FORCE
+	@$(STAMP) $@ flow/eco_size.tcl flow/extract.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
+	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
+	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
+
 $(BUILD)/final/stamp: FORCE
-	@$(STAMP) $@ flow/final.tcl flow/gds.py $(COMMON) $(BUILD)/eco/$(TOP).odb
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/eco/$(TOP).odb
+	@$(STAMP) $@ flow/final.tcl flow/gds.py $(COMMON) $(BUILD)/eco_size/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/eco_size/$(TOP).odb
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
 	STAGE=final $(OPENROAD) flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 || (tail -5 $(BUILD)/final/extract.log; exit 1)
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb

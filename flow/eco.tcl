@@ -65,13 +65,16 @@ if {$setup < 0.02e-9 || $hold < 0.02e-9} {
   set_placement_padding -global -left 0 -right 0
   destroy_touched_wires $before
   global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
-    -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
+  detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 10
+    detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc_antenna.rpt
+  }
   filler_placement $fill_cells
   global_connect
 }
 tee -file $out/antenna.txt {check_antennas -verbose}
-if {![ord::design_is_routed]} {
+if {![design_is_routed]} {
   fail "nets left unrouted after the ECO"
 }
 

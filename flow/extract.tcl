@@ -9,8 +9,13 @@ set out $build/$stage
 
 # this session writes no database, since extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $out/$design_name.spef
+
+# the extraction is bound to its own process corner, so each timing corner reads it back
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$design_name.spef
+}
 
 file delete $out/timing.txt
 foreach command {

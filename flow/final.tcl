@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage eco
+read_stage eco_size
 set out $build/final
 file mkdir $out
 

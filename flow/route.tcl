@@ -11,9 +11,9 @@ file mkdir $out
 
 # detailed route, then antenna rounds on the routed wires
 set options [list -output_drc $out/drc.rpt -output_maze $out/maze.log \
-  -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -or_seed 1 -verbose 1 -drc_report_iter_step 8]
 detailed_route {*}$options
+write_db $out/detailed.odb
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas -ratio_margin 10
@@ -21,7 +21,7 @@ while {[check_antennas] && $round < 3} {
   incr round
 }
 tee -file $out/antenna.txt {check_antennas -verbose}
-if {![ord::design_is_routed]} {
+if {![design_is_routed]} {
   fail "nets left unrouted"
 }
 

@@ -52,8 +52,11 @@ core_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(core_points,
 # cells, macros and keep-outs
 halo = setting("floorplan(halo)")
 macros, cells = [], []
+# fill cells of a routed database are left out
 for inst in block.getInsts():
     master = inst.getMaster()
+    if master.getType() == "CORE_SPACER":
+        continue
     (macros if master.isBlock() else cells).append(inst)
 area = lambda inst: um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
 cell_area = sum(area(inst) for inst in cells)

@@ -9,7 +9,14 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/conceal_deblock.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# routed stages are timed on their extraction, earlier ones on the placement estimate
+if {[file readable $build/$stage/$design_name.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage/$design_name.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 set failures {}
 

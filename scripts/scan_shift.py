@@ -74,7 +74,7 @@ for cell, name, body in instance_pattern.findall(text):
 for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M):
     drivers[target] = ("assign", target, "", {"A": source})
 
-# chains, traced back from scan_out through buffers and inverters
+# chains, traced back from scan_out through buffers, hold delay cells and inverters
 lengths, inversions = [], []
 on_chain = set()
 for chain in range(CHAINS):
@@ -92,7 +92,7 @@ for chain in range(CHAINS):
             length += 1
             inverted ^= pin == "Q_N"
             net = pins.get("SCD", "")
-        elif cell == "assign" or cell.startswith("sg13g2_buf_"):
+        elif cell == "assign" or cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             net = pins["A"]
         elif cell.startswith("sg13g2_inv_"):
             inverted ^= 1

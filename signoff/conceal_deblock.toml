@@ -79,6 +79,26 @@ stages = 4
 reason = "four-phase request and acknowledge, each through a four-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset enters the other domain only through a two-stage sync_bit, whose output blocks that end of every crossing"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ring_registers.commit_*", "u_ring_registers.u_core_status.transfer_*"]
+from = ["u_ring_registers.commit_*", "u_ring_registers.transfer_*"]
 reason = "the configuration and status words are held while their handshake is in flight, and taken only on the synchronized request"
+
+[[allow]]
+what = "constant_output"
+names = ["fs_araddr[0]", "fs_araddr[1]", "fs_araddr[2]", "fs_araddr[3]", "fs_awaddr[0]", "fs_awaddr[1]", "fs_awaddr[2]", "fs_awaddr[3]"]
+reason = "every frame-store access is one aligned 16-byte beat, so the low four address bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_side[40]", "rec_side[41]", "rec_side[42]", "rec_side[43]", "rec_side[44]", "rec_side[45]", "rec_side[46]", "rec_side[47]", "rec_side[48]", "rec_side[49]", "rec_side[50]", "rec_side[51]", "rec_side[52]", "rec_side[53]", "rec_side[54]", "rec_side[55]", "rec_side[56]", "rec_side[57]", "rec_side[58]", "rec_side[59]", "rec_side[60]", "rec_side[61]", "rec_side[62]", "rec_side[63]"]
+reason = "bits 63:40 of the side beat are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["fs_rresp[0]", "fs_bresp[0]"]
+reason = "only bit 1 of a response is read, since SLVERR and DECERR both set it and OKAY and EXOKAY both clear it"
