@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the full design. Slack is at the slow corner for setup and the
-fast corner for hold, in mode ``func``, with ideal clocks, parasitics estimated from placement,
-5% derates and 0.25 ns setup uncertainty. Cells are counted as the size check counts them, without
+fast corner for hold, in mode ``func``, with 5% derates and 0.25 ns setup uncertainty. Clocks are
+ideal and parasitics estimated from placement up to the clock tree; from there clocks are
+propagated, global-route rows use global-route parasitics, and routed rows give the sign-off
+command's figures on its own extraction. Cells are counted as the size check counts them, without
 buffers and ties.
 
 .. list-table::
@@ -98,11 +100,51 @@ buffers and ties.
      - as run 1
      - 54,701 synthesized
 
+   * - `cts_tuned`_
+     - clock tree, SRAM branches sized, setup and hold repair
+     - -0.263
+     - -1.11
+     - 0.025
+     - not routed
+     - not run
+     - 3.050 mm2 with macros
+     - 55,101 synthesized, 2,804 clock buffers
+   * - `groute_clean`_
+     - global route, repair on its parasitics
+     - -0.459
+     - -3.82
+     - -0.985
+     - 0
+     - not run
+     - as cts_tuned, 270 buffers added
+     - as cts_tuned
+   * - `route_signoff`_, first ECO round
+     - detailed route, ECO, GDS, full sign-off
+     - -3.129
+     - -396.4
+     - -0.035
+     - 0 (router: 0 markers)
+     - not finished (run stopped for the next)
+     - 3.074 mm2 cells and macros, 65.3% of the L
+     - as cts_tuned, 545 hold buffers
+   * - `route_signoff`_, sizing round
+     - ECO sizing, GDS, full sign-off
+     - -1.699
+     - -40.5
+     - -0.034
+     - 0 (router: 0 markers)
+     - running at commit time
+     - as above
+     - as above
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
 .. _groute_trial: groute_trial.rst
 .. _place_timing: place_timing.rst
+.. _cts_tuned: cts_tuned.rst
+.. _groute_clean: groute_clean.rst
+.. _route_signoff: route_signoff.rst
 
 Records
 -------
@@ -118,3 +160,9 @@ Records
 - `own_checks <own_checks.rst>`_: the scan shift simulation and the four-state reset check.
 - `lanes <lanes.rst>`_: the filter lane count.
 - `a1_dry_run <a1_dry_run.rst>`_: the A1 changes mapped onto spare cells.
+- `cts_tuned <cts_tuned.rst>`_: the clock tree on the current placement, SRAM branches sized into
+  their window.
+- `groute_clean <groute_clean.rst>`_: global route without overflow, gap table and congestion map,
+  and repair on global-route parasitics.
+- `route_signoff <route_signoff.rst>`_: detailed route, the two routed ECO rounds, and the first
+  full sign-off run in both modes.
