@@ -912,8 +912,12 @@ congested.
 
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
-because the decap cells break the kit's rule M1.b. The last timing misses are repaired in a
-scripted ECO stage on the routed database, against parasitics extracted from the routes.
+because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
+scripted ECO rounds on the routed database, each against parasitics extracted from the routes with
+the kit's OpenRCX rules. The first buffers and resizes for slew, capacitance, setup and hold and
+routes the touched nets again. The second mends slew and capacitance and repairs setup by sizing
+alone, so that cells keep their places and few wires change, and repeats antenna repair until none
+is left.
 
 Scan
 ----
