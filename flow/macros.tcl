@@ -92,7 +92,8 @@ put_macro u_top_luma0 $core_lx $n0_y R0
 # N1, back to back below channel C: luma pins north, chroma pins south into channel D
 set n1_height [expr {[macro_height u_top_luma1] + $floorplan(pair_gap) + [macro_height u_top_chroma]}]
 set channel_c [expr {max($floorplan(channel_c), ($n0_y - $notch_core_y - $n1_height) / 2)}]
-set n1_y [expr {$n0_y - $channel_c - [macro_height u_top_luma1]}]
+# the upper macro is snapped first, so the pair gap is taken from where it really lands
+set n1_y [snap [expr {$n0_y - $channel_c - [macro_height u_top_luma1]}] $core_ly $row_height]
 put_macro u_top_luma1 $core_lx $n1_y MX
 put_macro u_top_chroma $core_lx [expr {$n1_y - $floorplan(pair_gap) - [macro_height u_top_chroma]}] R0
 

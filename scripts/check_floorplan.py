@@ -71,6 +71,14 @@ for inst in macros:
     boxes.append((um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())))
     check(inst.getOrient() in ("R0", "MX"), f"macro {inst.getName()} orientation {inst.getOrient()}")
 check(len(macros) == 12, f"{len(macros)} SRAM macros")
+
+# back-to-back pairs keep the pair gap, since the kit's SRAM wells meet closer than NW.b allows
+pair_gap = setting("floorplan(pair_gap)")
+closest = min(
+    (max(b[1] - a[3], a[1] - b[3]) for i, a in enumerate(boxes) for b in boxes[i + 1:] if a[0] < b[2] and b[0] < a[2]),
+    default=pair_gap,
+)
+check(closest >= pair_gap - 0.005, f"closest macros one above the other {closest:.2f} um apart (at least {pair_gap:.2f})")
 intruders = 0
 in_notch = 0
 for inst in cells:
