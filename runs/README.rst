@@ -133,7 +133,7 @@ buffers and ties.
      - -40.5
      - -0.034
      - 0 (router: 0 markers)
-     - running at commit time
+     - 776 (NW.b1 at one SRAM pair); 2 extra decks unfinished
      - as above
      - as above
 

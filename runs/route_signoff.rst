@@ -95,6 +95,20 @@ are:
    * - rtl
      - 4,052 registers and 388 SRAM inputs not proved against the RTL, with 290 RTL registers that
        synthesis merged or renamed
+   * - drc
+     - 776 markers of rule NW.b1 (n-well space), all along the back-to-back pair ``u_top_luma1``
+       and ``u_top_chroma``; the main, front-end, back-end and four of the six extra decks found
+       nothing else, and extra decks 0 and 3 were still running when this record was written
+
+The DRC markers have a cause of their own. The 512 x 64 SRAM is 191.34 um tall, which is no
+whole number of rows. The floorplan snapped ``u_top_luma1`` down to the row grid and then placed
+``u_top_chroma`` from the position before snapping, so the pair stood 1.44 um apart instead of
+3.78 um, and the two macros' n-wells came closer than NW.b1 allows. The pairs of row S1 are placed
+from the lower macro and kept 5.22 and 6.67 um. ``flow/macros.tcl`` now snaps the upper macro first
+and places the lower one from where it landed (5.22 um at the floorplan), and
+``scripts/check_floorplan.py`` fails when two macros one above the other stand closer than the pair
+gap. It failed on this run's database (1.44 um). The fix has been run through placement, not yet
+to GDS.
 
 The worst setup path at the slow corner runs through weak cells that drive long wires:
 
@@ -106,6 +120,11 @@ The worst setup path at the slow corner runs through weak cells that drive long 
      1   96.0693    1.2607    1.0916   11.4930 ^ _211223_/Y (sg13g2_a22oi_1)
                                        12.7244   data arrival time
                                        -1.699    slack (VIOLATED)
+
+Power at the typical corner on the workload is 144 mW. The static drop is 0.09% on VDD and 0.10%
+on VSS (1.09 and 1.23 mV worst), with the supplies fed at every one of their 30 and 31 TopMetal1
+pin shapes. That is the drop inside the block only: the parent's feed points are not known here,
+and the figure will grow once they are given as the supplies' sources.
 
 Cause
 -----
