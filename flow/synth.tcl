@@ -17,8 +17,30 @@ foreach master [concat $sram_masters sg13g2_slgcp_1] {
 read_slang -D SYNTHESIS --top $top {*}$blackboxes {*}$files
 hierarchy -check -top $top
 
-synth -flatten -top $top -run :fine
-synth -top $top -run fine:check -noabc
+# every register stays one flop under its RTL name, so that the rtl check can pair it: no ROM
+# folding or state recoding, memories mapped before any memory pass, no merged duplicates, and
+# no flop replaced by a constant that only an unknown start value allows (-keepdc)
+yosys proc -norom
+flatten
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*dff*}
+
+# generic optimization
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+opt -fast -full -keepdc
+techmap
+opt -fast -keepdc
+check
 opt_clean -purge
 
 # flops keep the names of the registers they hold
