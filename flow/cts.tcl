@@ -1,8 +1,7 @@
 source flow/common.tcl
 read_stage place
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/rc.tcl
 set_dont_use $dont_use
 read_sdc constraints/conceal_deblock.sdc
 set out $build/cts
@@ -65,10 +64,10 @@ proc sinks {net} {
 }
 
 # rise arrival of a clock pin in ns, at one corner
-proc arrival {name corner} {
+proc arrival {name corner {clock clk}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-  return [expr {[dict get $times clk $corner] * 1e9}]
+  return [expr {[dict get $times $clock $corner] * 1e9}]
 }
 
 proc mean_arrival {names corner} {
@@ -79,21 +78,67 @@ proc mean_arrival {names corner} {
   return [expr {$total / [llength $names]}]
 }
 
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# where a load sits: a macro's clock pin, or the middle of a cell
+proc load_point {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [center [$iterm getInst]]
+}
+
 proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
+  lassign $a ax ay
+  lassign $b bx by
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
 }
 
+set macro_boxes {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc segment_blocked {x0 y0 x1 y1} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A wire between two points must go round a macro when both L-shaped routes between them cross one.
+# Such wires come out up to twice as long as the tree builder's estimate.
+proc detour {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set first [expr {[segment_blocked $ax $ay $bx $ay] || [segment_blocked $bx $ay $bx $by]}]
+  set second [expr {[segment_blocked $ax $ay $ax $by] || [segment_blocked $ax $by $bx $by]}]
+  return [expr {$first && $second}]
+}
+
 # Taps are tree buffers whose output arrives within 80 ps of the target, the nearest one to the
-# sink first, and with room for one more load under the fanout limit of 8.
-proc nearest_tap {taps inst target} {
+# sink first, with room for one more load under the fanout limit of 8, and without a detour
+# round a macro.
+proc nearest_tap {taps point target} {
   set best ""
   set best_cost 1e30
   foreach {tap time} $taps {
     if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
     set miss [expr {abs($time - $target)}]
-    set cost [expr {($miss < 0.08 ? 0.0 : 1e6 * $miss) + [distance $tap $inst]}]
+    set tap_point [center $tap]
+    set cost [expr {($miss < 0.08 ? 0.0 : 1e6 * $miss) + [distance $tap_point $point]}]
+    if {[detour $tap_point $point]} {
+      set cost [expr {$cost + 1e4}]
+    }
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -115,6 +160,168 @@ proc tree_taps {} {
   return $taps
 }
 
+# loads across a macro row
+# The tree builder estimates every wire as straight, so a tree net whose load lies beyond a macro row
+# is routed round the row through a gap and arrives up to 1 ns late. Each such load moves to a buffer
+# of the same tree on its own side whose output arrives within 80 ps of its old driver's, and buffers
+# left without loads are removed.
+proc subtree {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return [list $inst]
+  }
+  return [concat [list $inst] [clock_buffers [$output getNet]]]
+}
+
+proc reparent_detours {root_net clock} {
+  set buffers [clock_buffers $root_net]
+  set times [dict create]
+  foreach buffer $buffers {
+    dict set times $buffer [arrival [$buffer getName]/X slow $clock]
+  }
+  set moved 0
+  set stranded 0
+  foreach driver $buffers {
+    set net [[$driver findITerm X] getNet]
+    set driver_point [center $driver]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set point [load_point $iterm]
+      if {![detour $driver_point $point]} continue
+      set below [subtree [$iterm getInst]]
+      set best ""
+      set best_cost 1e30
+      foreach candidate $buffers {
+        if {$candidate eq $driver || [lsearch -exact $below $candidate] >= 0} continue
+        if {abs([dict get $times $candidate] - [dict get $times $driver]) > 0.08} continue
+        set candidate_net [[$candidate findITerm X] getNet]
+        if {[llength [$candidate_net getITerms]] > 8} continue
+        set candidate_point [center $candidate]
+        if {[detour $candidate_point $point]} continue
+        set cost [distance $candidate_point $point]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        incr stranded
+        puts "no tap on its own side for [[$iterm getInst] getName] on [$net getName]"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr moved
+    }
+  }
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach buffer [clock_buffers $root_net] {
+      set net [[$buffer findITerm X] getNet]
+      if {[llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+      break
+    }
+  }
+  puts "[$root_net getName]: $moved loads moved to their own side of a macro row, $stranded left, $removed buffers removed"
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+reparent_detours [[$block findBTerm clk] getNet] clk
+reparent_detours [[$block findBTerm ring_clk] getNet] ring_clk
+foreach gate $gates {
+  reparent_detours [[$gate findITerm GCLK] getNet] clk
+}
+estimate_parasitics -placement
+
+# early subtrees
+# The tree builder leaves whole subtrees up to 0.4 ns ahead of the rest (the northwest arm, and the
+# gated registers). A subtree of 64 registers or more whose latest register is still ahead of the mean,
+# and whose mean is more than 120 ps ahead, gets one more buffer stage at its top, and the registers are
+# measured again.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc balance_subtrees {rounds} {
+  global block
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    array unset count
+    array unset total
+    array unset latest
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners slow] * 1e9}]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        set node [driver_of $net]
+        if {$node eq ""} break
+        set master [[$node getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          set input A
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+          set input CLK
+        } else {
+          break
+        }
+        incr count($node)
+        set total($node) [expr {([info exists total($node)] ? $total($node) : 0.0) + $time}]
+        set latest($node) [expr {max([info exists latest($node)] ? $latest($node) : -1e9, $time)}]
+        set net [[$node findITerm $input] getNet]
+      }
+    }
+    set early {}
+    foreach node [array names count] {
+      if {$count($node) < 64 || ![string match sg13g2_buf_* [[$node getMaster] getName]]} continue
+      if {$latest($node) < $mean && $total($node) / $count($node) < $mean - 0.12} {
+        lappend early $node
+      }
+    }
+    set tops {}
+    foreach node $early {
+      set parent [driver_of [[$node findITerm A] getNet]]
+      while {$parent ne "" && [[$parent getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set parent [driver_of [[$parent findITerm CLK] getNet]]
+      }
+      if {$parent eq "" || [lsearch -exact $early $parent] < 0} {
+        lappend tops $node
+      }
+    }
+    if {![llength $tops]} break
+    foreach node $tops {
+      set input_net [[$node findITerm A] getNet]
+      set name clkbal_${round}_[$node getName]
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$node findITerm A] disconnect
+      [$stage findITerm A] connect $input_net
+      [$stage findITerm X] connect $net
+      [$node findITerm A] connect $net
+      lassign [$node getLocation] x y
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      puts [format "round %d: %s, %d registers %.3f ns ahead of the mean, one more stage" $round [$node getName] \
+        $count($node) [expr {$mean - $total($node) / $count($node)}]]
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+}
+balance_subtrees 5
+
 # clock gates onto the tree, where their registers then arrive with the rest
 # The tree builder puts a clock gate on the short tree that it builds for macros, which clocked the
 # gate's 797 registers 2.2 ns ahead of the rest. The gate is moved to a tap of the register tree,
@@ -124,7 +331,8 @@ foreach gate $gates {
   set gate_pin [$gate getName]/CLK
   set gated [sinks [[$gate findITerm GCLK] getNet]]
   set depth [expr {[mean_arrival $gated slow] - [arrival $gate_pin slow]}]
-  set tap [nearest_tap [tree_taps] $gate [expr {[register_mean] - $depth}]]
+  # aimed 100 ps early, since an early subtree can be delayed afterwards and a late one cannot
+  set tap [nearest_tap [tree_taps] [center $gate] [expr {[register_mean] - $depth - 0.1}]]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect [[$tap findITerm X] getNet]
   while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
@@ -138,17 +346,49 @@ foreach gate $gates {
   puts "[$gate getName] on [$tap getName], gated registers [format %.3f [mean_arrival $gated slow]] ns"
 }
 
-# SRAM branch, one buffer for each macro, tapped where the tree is 1.0 ns earlier than the registers
+balance_subtrees 3
+
+# SRAM branch
+# Each macro gets a buffer beside a tap that is no later than the target, near the macro and with no
+# macro in the way. Near the macros the tree's levels lie 0.3 to 1 ns from the target, so the branch
+# is then brought to an advance of 1.0 ns by a chain of delay stages in front of the buffer, and the
+# last 60 ps by the buffer's size.
 estimate_parasitics -placement
 set register_mean [register_mean]
 puts "register mean arrival [format %.3f $register_mean] ns at the slow corner"
 set taps [tree_taps]
 set sram_advance 1.0
-set stage_delay 0.2
+set stage_delay 0.35
+
+# A tap 400 um further away costs as much as one more delay stage of about 0.2 ns.
+proc branch_tap {point target} {
+  global taps
+  foreach around {0 1} {
+    set best ""
+    set best_cost 1e30
+    foreach {tap time} $taps {
+      if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
+      if {$time > $target + 0.05} continue
+      set tap_point [center $tap]
+      if {!$around && [detour $tap_point $point]} continue
+      set cost [expr {[distance $tap_point $point] / 400.0 + max(0.0, $target - $time) / 0.2}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  fail "no tap for an SRAM branch at [format %.3f $target] ns among [expr {[llength $taps] / 2}] taps"
+}
+
 set sram_buffers {}
 set index 0
 foreach {inst clock_pins} $sram_pins {
-  set tap [nearest_tap $taps $inst [expr {$register_mean - $sram_advance - $stage_delay}]]
+  set point [load_point [lindex $clock_pins 0]]
+  set tap [branch_tap $point [expr {$register_mean - $sram_advance - $stage_delay}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clkbuf_$index]
   set net [odb::dbNet_create $block sram_clk_$index]
   $net setSigType CLOCK
@@ -166,21 +406,39 @@ foreach {inst clock_pins} $sram_pins {
 global_connect
 estimate_parasitics -placement
 
-# retap each branch once on the measured advance
-foreach {inst buffer clock_pins} $sram_buffers {
-  set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
-  set branch [expr {[arrival $pin slow] - [arrival [$buffer getName]/A slow]}]
-  set tap [nearest_tap $taps $inst [expr {$register_mean - $sram_advance - $branch}]]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [[$tap findITerm X] getNet]
-  lassign [$tap getLocation] x y
-  $buffer setLocation $x $y
+# one more sg13g2_buf_2 stage at the head of a branch's chain
+proc add_stage {buffer} {
+  global block
+  set head $buffer
+  while {1} {
+    set input [[$head findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clkdly_* [$driver getName]]} break
+    set head $driver
+  }
+  set tap_net [[$head findITerm A] getNet]
+  set count 0
+  while {[$block findInst sram_clkdly_[$buffer getName]_$count] ne "NULL"} {
+    incr count
+  }
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_clkdly_[$buffer getName]_$count]
+  set net [odb::dbNet_create $block sram_clkdly_net_[$buffer getName]_$count]
+  $net setSigType CLOCK
+  [$head findITerm A] disconnect
+  [$stage findITerm A] connect $tap_net
+  [$stage findITerm X] connect $net
+  [$head findITerm A] connect $net
+  lassign [$head getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
 }
-estimate_parasitics -placement
 
-# Branches still more than 60 ps off the target are tuned by the size of their buffer, which moves
-# the advance by tens of picoseconds without changing the wires.
-proc tune_srams {rounds} {
+proc balance_srams {rounds} {
   global sram_buffers sram_advance register_mean
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   for {set round 0} {$round < $rounds} {incr round} {
@@ -188,22 +446,28 @@ proc tune_srams {rounds} {
     foreach {inst buffer clock_pins} $sram_buffers {
       set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
       set advance [expr {$register_mean - [arrival $pin slow]}]
+      set error [expr {$advance - $sram_advance}]
       set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
-      if {$advance > $sram_advance + 0.06 && $size > 0} {
-        incr size -1
-      } elseif {$advance < $sram_advance - 0.06 && $size < [llength $sizes] - 1} {
-        incr size
+      if {$error > 0.15 || ($error > 0.06 && $size == 0)} {
+        add_stage $buffer
+        set action "one more delay stage"
+      } elseif {abs($error) > 0.06} {
+        set size [expr {$error > 0 ? $size - 1 : $size + 1}]
+        if {$size < 0 || $size >= [llength $sizes]} continue
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+        set action "buffer [lindex $sizes $size]"
       } else {
         continue
       }
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-      puts [format "round %d: %s %.3f ns ahead, buffer now %s" $round [$inst getName] $advance [lindex $sizes $size]]
+      puts [format "round %d: %s %.3f ns ahead, %s" $round [$inst getName] $advance $action]
       incr changed
     }
+    global_connect
     estimate_parasitics -placement
     if {!$changed} break
   }
 }
+balance_srams 12
 
 # tree legal before timing
 set_placement_padding -global -left 1 -right 1
@@ -216,7 +480,7 @@ tee -file $out/sdc.log {read_sdc constraints/conceal_deblock.sdc}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [register_mean]
-tune_srams 4
+balance_srams 4
 tee -file $out/tree.txt {report_clock_skew}
 
 # electrical, setup and hold repair at both corners

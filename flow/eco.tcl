@@ -1,18 +1,13 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 read_stage route
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set ::clock_tree_built 1
-read_sdc constraints/conceal_deblock.sdc
-set_propagated_clock [all_clocks]
+source flow/rc.tcl
 set out $build/eco
 file mkdir $out
 
 # timing on the routed extraction of the route stage
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route/$design_name.spef
-}
+read_constraints_routed route
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "routed setup %.3f ns, hold %.3f ns" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]

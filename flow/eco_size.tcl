@@ -1,18 +1,13 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 read_stage eco
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set ::clock_tree_built 1
-read_sdc constraints/conceal_deblock.sdc
-set_propagated_clock [all_clocks]
+source flow/rc.tcl
 set out $build/eco_size
 file mkdir $out
 
 # timing on the extraction of the first ECO round
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco/$design_name.spef
-}
+read_constraints_routed eco
 puts [format "routed setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 proc snapshot {} {

@@ -1,21 +1,12 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 set stage $::env(STAGE)
 read_stage $stage
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/conceal_deblock.sdc
-set_propagated_clock [all_clocks]
+source flow/rc.tcl
 set out $build/$stage
 
-# this session writes no database, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/$design_name.spef
-
-# the extraction is bound to its own process corner, so each timing corner reads it back
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/$design_name.spef
-}
+extract_corners $stage
+read_constraints_routed $stage
 
 file delete $out/timing.txt
 foreach command {

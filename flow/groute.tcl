@@ -1,11 +1,7 @@
 source flow/common.tcl
 read_stage cts
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set ::clock_tree_built 1
-read_sdc constraints/conceal_deblock.sdc
-set_propagated_clock [all_clocks]
+source flow/rc.tcl
 set out $build/groute
 file mkdir $out
 
@@ -33,7 +29,13 @@ global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt
 # the placement estimate does not see: such nets read up to 3 ns late at the first global route.
 # Hold is left to the routed ECO, since hold repair here reroutes after every buffer and managed
 # about one buffer a minute.
+# The SDC is read on the global-route parasitics, since its port budgets take the register nearest the
+# mean clock arrival as their reference.
 set_dont_use $dont_use
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/conceal_deblock.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_worst_slack -min -digits 3}
@@ -44,7 +46,9 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/overflow_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 20
+# The routed extraction at the slow corner read 1.3 ns worse than these estimates after the last
+# repair here (WNS -0.72 against -2.05), so repair aims 250 ps beyond zero, at half the failing endpoints.
+repair_timing -setup -setup_margin 0.25 -repair_tns 50
 global_route -start_incremental
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -1,8 +1,7 @@
 source flow/common.tcl
 read_stage groute
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/conceal_deblock.sdc
 set_propagated_clock [all_clocks]

@@ -5,16 +5,17 @@ if {![file readable $build/$stage/$design_name.odb]} {
 }
 read_stage $stage
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/conceal_deblock.sdc
-set_propagated_clock [all_clocks]
-# routed stages are timed on their extraction, earlier ones on the placement estimate
-if {[file readable $build/$stage/$design_name.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$stage/$design_name.spef
-  }
+source flow/rc.tcl
+# routed stages are timed on their extraction at each corner, earlier ones on the placement estimate;
+# the SDC is read once the parasitics are in, since its port reference is the register nearest the mean
+source flow/parasitics.tcl
+if {[file readable [spef_path $stage slow]]} {
+  read_constraints_routed $stage
 } else {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc constraints/conceal_deblock.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
