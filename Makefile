@@ -31,13 +31,13 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/stamp
 	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(BUILD)/synth/synth.log 2>&1
 	python3 flow/cell_count.py $@ 31000 | tee $(BUILD)/synth/cells.txt
 
-$(BUILD)/floorplan/stamp: FORCE
+$(BUILD)/floorplan/stamp: FORCE $(BUILD)/synth/$(TOP).v
 	@$(STAMP) $@ flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(BUILD)/synth/$(TOP).v
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/stamp $(BUILD)/synth/$(TOP).v
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -5 $(BUILD)/floorplan/floorplan.log; exit 1)
 
 define stage
-$(BUILD)/$(1)/stamp: FORCE
+$(BUILD)/$(1)/stamp: FORCE $$(BUILD)/$(2)/$$(TOP).odb
 	@$$(STAMP) $$@ flow/$(1).tcl $$(COMMON) $(3) $$(BUILD)/$(2)/$$(TOP).odb
 $(BUILD)/$(1)/$$(TOP).odb: $$(BUILD)/$(1)/stamp $$(BUILD)/$(2)/$$(TOP).odb
 	$$(OPENROAD) flow/$(1).tcl > $$(BUILD)/$(1)/$(1).log 2>&1 || (tail -5 $$(BUILD)/$(1)/$(1).log; exit 1)
@@ -48,7 +48,7 @@ $(eval $(call stage,gplace,pdn,constraints/conceal_deblock.sdc constraints/ports
 $(eval $(call stage,spares,gplace,))
 $(eval $(call stage,stitch,spares,))
 
-$(BUILD)/place/stamp: FORCE
+$(BUILD)/place/stamp: FORCE $(BUILD)/stitch/$(TOP).odb
 	@$(STAMP) $@ flow/dplace.tcl $(COMMON) constraints/conceal_deblock.sdc constraints/ports.sdc $(BUILD)/stitch/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/stamp $(BUILD)/stitch/$(TOP).odb
 	$(OPENROAD) flow/dplace.tcl > $(BUILD)/place/place.log 2>&1 || (tail -5 $(BUILD)/place/place.log; exit 1)
@@ -56,37 +56,37 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/stamp $(BUILD)/stitch/$(TOP).odb
 	$(OPENROAD) flow/place_report.tcl > $(BUILD)/place/report.log 2>&1 || (tail -5 $(BUILD)/place/report.log; exit 1)
 	grep -E "^worst slack" $(BUILD)/place/report.log
 
-$(BUILD)/cts/stamp: FORCE
+$(BUILD)/cts/stamp: FORCE $(BUILD)/place/$(TOP).odb
 	@$(STAMP) $@ flow/cts.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc constraints/ports.sdc $(BUILD)/place/$(TOP).odb
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp $(BUILD)/place/$(TOP).odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -5 $(BUILD)/cts/cts.log; exit 1)
 	! grep -E "STA-0(363|366|367|473)|not found" $(BUILD)/cts/sdc.log
 	STAGE=cts $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/cts/clock_report.log 2>&1 || (tail -20 $(BUILD)/cts/clock_report.log; exit 1)
 
-$(BUILD)/groute/stamp: FORCE
+$(BUILD)/groute/stamp: FORCE $(BUILD)/cts/$(TOP).odb
 	@$(STAMP) $@ flow/groute.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc constraints/ports.sdc $(BUILD)/cts/$(TOP).odb
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/stamp $(BUILD)/cts/$(TOP).odb
 	$(OPENROAD) flow/groute.tcl > $(BUILD)/groute/groute.log 2>&1 || (tail -5 $(BUILD)/groute/groute.log; exit 1)
 	klayout -zz -r flow/layout_pictures.py -rd stage=$(BUILD)/groute -rd layout_png=$(BUILD)/groute/layout.png -rd congestion_png=$(BUILD)/groute/congestion.png
 
-$(BUILD)/route/stamp: FORCE
+$(BUILD)/route/stamp: FORCE $(BUILD)/groute/$(TOP).odb
 	@$(STAMP) $@ flow/route.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/groute/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp $(BUILD)/groute/$(TOP).odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -5 $(BUILD)/route/route.log; exit 1)
 
-$(BUILD)/eco/stamp: FORCE
+$(BUILD)/eco/stamp: FORCE $(BUILD)/route/$(TOP).odb
 	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/route/$(TOP).odb
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp $(BUILD)/route/$(TOP).odb
 	STAGE=route $(OPENROAD) flow/extract.tcl > $(BUILD)/route/extract.log 2>&1 || (tail -5 $(BUILD)/route/extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -5 $(BUILD)/eco/eco.log; exit 1)
 
-$(BUILD)/eco_size/stamp: FORCE
+$(BUILD)/eco_size/stamp: FORCE $(BUILD)/eco/$(TOP).odb
 	@$(STAMP) $@ flow/eco_size.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
 	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
 	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
 
-$(BUILD)/final/stamp: FORCE
+$(BUILD)/final/stamp: FORCE $(BUILD)/eco_size/$(TOP).odb
 	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/eco_size/$(TOP).odb
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/eco_size/$(TOP).odb
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
