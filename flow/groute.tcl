@@ -40,11 +40,11 @@ estimate_parasitics -global_routing
 tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_worst_slack -min -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_tns -max -digits 3}
-repair_design
 global_route -start_incremental
+repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/overflow_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/overflow_repair_design.rpt
 estimate_parasitics -global_routing
 # The routed extraction at the slow corner read 1.3 ns worse than these estimates after the last
 # repair here (WNS -0.72 against -2.05), so repair aims 250 ps beyond zero, at half the failing endpoints.
@@ -52,7 +52,11 @@ repair_timing -setup -setup_margin 0.25 -repair_tns 50
 global_route -start_incremental
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $out/overflow_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/overflow_repair_timing.rpt
+
+# The incremental routes after repair left some congestion with the clock on Metal4 and Metal5, so
+# the whole design is routed again, which also gives the guides for detailed routing.
+global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
 global_connect
 tee -file $out/check_placement.txt {check_placement -verbose}
 
