@@ -40,8 +40,8 @@ estimate_parasitics -global_routing
 tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_worst_slack -min -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_tns -max -digits 3}
-global_route -start_incremental
 repair_design
+global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/overflow_repair_design.rpt
