@@ -634,7 +634,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit efc5f0e, the last commit that changed ``rtl/``. From there an RTL change
-needs a reason from a report, a review or a failing test, and its commit message gives it. The
+needs a reason from a report, a review or a failing test, and its commit message gives it.
+Synthesis was changed after freeze, not the RTL: every register is kept as one flop under its RTL
+name, with no state recoding, ROM folding, memory widening or merging of equal flops, so that the
+final netlist can be proved register by register against the RTL. This added 650 logic cells
+(55,751) and 302 flops. The
 synthesized area at freeze and the outline that it gives are in the outline table below.
 
 Floorplan
@@ -855,8 +859,9 @@ Clock structure
 ---------------
 
 ``clk`` enters in the middle of the S0 pin gap, the free edge nearest the centroid of the L, and
-``ring_clk`` beside it. Both run on Metal2 to Metal5. The kit's Liberty limits every pin to a fanout
-of 8, so the register tree is built with clusters of at most eight sinks. The twelve SRAMs are
+``ring_clk`` beside it. Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of
+that of Metal2, and the tree is estimated on those layers. The kit's Liberty limits every pin to a
+fanout of 8, so the register tree is built with clusters of at most eight sinks. The twelve SRAMs are
 clocked from a branch of their own, 0.9 to 1.1 ns ahead of the mean register arrival at the slow
 corner and at least 0.3 ns ahead at the fast corner. The slow-corner access time of the 512-word
 macros is 6.4 to 6.6 ns, so a read register clocked normally would keep under 1 ns of slack, while
@@ -865,37 +870,28 @@ tree of its own, rooted at ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` cell
 ``clock_gate``, with the test enable on ``scan_en``, and are kept as the RTL instantiates them.
 
 The tree is built by ``flow/cts.tcl`` with clusters of at most eight sinks within 60 um and a
-buffer every 200 um, ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` elsewhere. The tree builder
-clocks a clock gate from a short tree of its own, as it does macros, so the gate's clock pin is
-then moved to the register-tree buffer that arrives one gated-subtree delay ahead of the mean
-register arrival. The SRAM clock pins are kept off the tree while it is built. Each macro then gets
-one buffer, whose input is tapped from the register tree at the arrival that gives the advance
-above. The stage measures the branch and taps it again once. A branch that is then more than 60 ps
-from 1.0 ns changes the size of its buffer, one step from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at a
-time, which keeps the wires as they are. This runs before timing repair, so that repair sees the
-final branches.
+buffer every 200 um, ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` elsewhere, and then mended
+in five steps before timing repair.
 
-.. list-table:: clock tree of the run cts_tuned, placement parasitics
-   :header-rows: 1
-
-   * - figure
-     - slow corner
-     - fast corner
-   * - ``clk`` mean register arrival
-     - 3.001 ns
-     - 1.533 ns
-   * - ``clk`` register skew
-     - 0.418 ns
-     - 0.262 ns
-   * - ``ring_clk`` mean register arrival
-     - 0.970 ns
-     - 0.507 ns
-   * - ``ring_clk`` register skew
-     - 0.319 ns
-     - 0.195 ns
-   * - SRAM clock advance
-     - 0.914 to 1.070 ns
-     - 0.374 to 0.508 ns
+1. The tree builder estimates every wire as straight. A tree net whose load lies beyond a macro row,
+   where both L-shaped routes between driver and load cross a macro, is routed round the row through
+   a gap and arrived up to 1 ns late after global routing. Each such load moves to a buffer of the
+   same tree on its own side of the row whose output arrives within 80 ps of its old driver's.
+   Buffers left without loads are removed.
+2. A subtree of 64 registers or more whose latest register is still ahead of the mean, and whose mean
+   is more than 120 ps ahead, gets one more ``sg13g2_buf_4`` stage at its top. This is repeated on
+   the new arrivals. The tree builder leaves the northwest arm about 0.3 ns ahead of the rest.
+3. The tree builder clocks a clock gate from a short tree of its own, as it does macros, so the
+   gate's clock pin is moved to the register-tree buffer that arrives one gated-subtree delay, less
+   100 ps, ahead of the mean register arrival. Step 2 then runs again, since an early gated subtree
+   can be delayed and a late one cannot.
+4. The SRAM clock pins are kept off the tree while it is built. Each macro then gets one buffer beside
+   a tap of the register tree that is no later than the arrival that gives the advance above, near
+   the macro and with no macro in the way. Near the macros the tree's levels lie 0.3 to 1 ns from
+   that arrival, so a chain of ``sg13g2_buf_2`` delay stages in front of the buffer makes up the
+   difference, one stage at a time on the measured advance.
+5. A branch that is then more than 60 ps from 1.0 ns changes the size of its buffer, one step from
+   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at a time.
 
 ``scripts/clock_report.tcl`` gives these figures and fails when a clock net has more than eight
 loads or an SRAM clock pin is outside its window.
@@ -903,7 +899,8 @@ loads or an SRAM clock pin is outside its window.
 Routing
 -------
 
-Signals and clocks are routed on Metal2 to Metal5, and TopMetal1 carries only the supply stripes.
+Signals are routed on Metal2 to Metal5 and clocks on Metal4 and Metal5, and TopMetal1 carries only
+the supply stripes.
 Placement reserves 65% of Metal2 and 50% of Metal3 for pin access over the rows. Global routing
 reserves 50% and 40%, since with the clock tree the larger reserve left overflow, and 15% of
 Metal4 and Metal5 in both. The non-default rules that the tree builder puts on 28 trunk nets are
@@ -914,7 +911,10 @@ Antennas are repaired on the detailed routes with the kit's diode cell, in up to
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
 because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
 scripted ECO rounds on the routed database, each against parasitics extracted from the routes with
-the kit's OpenRCX rules. The first buffers and resizes for slew, capacitance, setup and hold and
+the kit's OpenRCX rules. The rules hold one nominal model, and sign-off times the slow corner with
+maximum and the fast corner with minimum RC, so the extraction is scaled by 1.11 for the slow corner
+and 0.89 for the fast one. The constraints are read after the parasitics, because the port budgets
+take the register nearest the mean clock arrival as their reference. The first buffers and resizes for slew, capacitance, setup and hold and
 routes the touched nets again. The second mends slew and capacitance and repairs setup by sizing
 alone, so that cells keep their places and few wires change, and repeats antenna repair until none
 is left.

@@ -166,3 +166,6 @@ Records
   and repair on global-route parasitics.
 - `route_signoff <route_signoff.rst>`_: detailed route, the two routed ECO rounds, and the first
   full sign-off run in both modes.
+- `clock_rework <clock_rework.rst>`_: clock arrivals after global routing, the clock tree mended
+  across the macro rows, the routed extraction at the sign-off corners, and synthesis that keeps
+  register names.
