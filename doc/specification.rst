@@ -912,8 +912,8 @@ repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_
 because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
 scripted ECO rounds on the routed database, each against parasitics extracted from the routes with
 the kit's OpenRCX rules. The rules hold one nominal model, and sign-off times the slow corner with
-maximum and the fast corner with minimum RC, so the extraction is scaled by 1.11 for the slow corner
-and 0.89 for the fast one. The constraints are read after the parasitics, because the port budgets
+maximum and the fast corner with minimum RC, taken as the nominal capacitance times 1.12 and 0.88, so
+the extraction's capacitance is scaled by those factors for each corner. The constraints are read after the parasitics, because the port budgets
 take the register nearest the mean clock arrival as their reference. The first buffers and resizes for slew, capacitance, setup and hold and
 routes the touched nets again. The second mends slew and capacitance and repairs setup by sizing
 alone, so that cells keep their places and few wires change, and repeats antenna repair until none

@@ -1,8 +1,8 @@
 # Routed parasitics at the sign-off corners. The kit's OpenRCX rules hold one nominal model, and
-# sign-off times the slow corner with maximum and the fast corner with minimum RC, about 11% from
-# nominal (the sign-off manual, timing chapter), so each corner gets its own scaled copy.
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
+# sign-off takes the slow corner's capacitance at 1.12 times nominal and the fast corner's at 0.88,
+# with resistance unchanged, so each corner gets its own scaled copy.
+set cap_scale(slow) 1.12
+set cap_scale(fast) 0.88
 
 proc spef_path {stage corner} {
   global build design_name
@@ -12,14 +12,14 @@ proc spef_path {stage corner} {
 # extract once, write one SPEF for each corner; the database is not written afterwards, since
 # extraction drops the router's patches
 proc extract_corners {stage} {
-  global rc_scale
+  global cap_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set applied 1.0
   foreach corner {slow fast} {
-    set factor [expr {$rc_scale($corner) / $applied}]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    set applied $rc_scale($corner)
+    set factor [expr {$cap_scale($corner) / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set applied $cap_scale($corner)
     write_spef [spef_path $stage $corner]
   }
 }

@@ -96,8 +96,10 @@ Baseline route with the sign-off corners
 ----------------------------------------
 
 The baseline was routed with the floorplan fix. The extraction now writes one SPEF for each corner,
-scaled by 1.11 for the slow and 0.89 for the fast corner as sign-off extracts, and the SDC is read
-once the parasitics are in. Before, it was read on a netlist without parasitics, so the port budgets
+here with resistance and capacitance scaled by 1.11 for the slow and 0.89 for the fast corner, and
+the SDC is read once the parasitics are in. Sign-off's own note later gave its factors as 1.12 and
+0.88 on the capacitance alone (``IHP_rcx_patterns.rules is nominal only: max and min RC are its
+capacitance times 1.12 and 0.88``), and ``flow/parasitics.tcl`` now uses those. Before, it was read on a netlist without parasitics, so the port budgets
 took their reference register from a tree without wires.
 
 .. code-block:: text
