@@ -59,7 +59,9 @@ if {$setup < 0.02e-9 || $hold < 0.02e-9} {
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   destroy_touched_wires $before
-  global_route -end_incremental
+  # after 5,073 nets lost their wires the incremental route ran 50 minutes and stopped with
+  # GRT-0232, so what congestion is left goes to the detailed router
+  global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
   if {[check_antennas]} {
     repair_antennas -ratio_margin 10

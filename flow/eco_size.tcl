@@ -54,7 +54,9 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 destroy_touched_wires $before
-global_route -end_incremental
+# after 5,073 nets lost their wires the incremental route ran 50 minutes and stopped with
+# GRT-0232, so what congestion is left goes to the detailed router
+global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
 set round 0
 while {[check_antennas] && $round < 3} {
