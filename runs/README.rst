@@ -137,6 +137,34 @@ buffers and ties.
      - as above
      - as above
 
+   * - `route_run3`_, clock tree
+     - synthesis keeping register names, mended clock tree, repair
+     - -0.341
+     - -1.76
+     - 0.030
+     - not routed
+     - not run
+     - as below
+     - 55,751 synthesized, 12,245 flops
+   * - `route_run3`_, global route
+     - global route, repair 250 ps beyond zero, full route again
+     - -2.355
+     - -754.9
+     - -1.181
+     - 1 gcell, in gap 2
+     - not run
+     - 587 buffers and 553 resized cells added
+     - as above
+   * - `route_run3`_, detailed route
+     - detailed route, GDS of that database, full sign-off; routed ECO stopped (GRT-0232)
+     - -5.407
+     - -930.6
+     - -0.594
+     - router: 0 markers
+     - running when this row was written
+     - 65.4% of the L without fill
+     - as above
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
@@ -145,6 +173,7 @@ buffers and ties.
 .. _cts_tuned: cts_tuned.rst
 .. _groute_clean: groute_clean.rst
 .. _route_signoff: route_signoff.rst
+.. _route_run3: route_run3.rst
 
 Records
 -------
@@ -169,3 +198,5 @@ Records
 - `clock_rework <clock_rework.rst>`_: clock arrivals after global routing, the clock tree mended
   across the macro rows, the routed extraction at the sign-off corners, and synthesis that keeps
   register names.
+- `route_run3 <route_run3.rst>`_: run 3 to detailed route with the new synthesis and clock tree,
+  the ECO that stopped in its incremental route, and sign-off of the detailed-route database.
