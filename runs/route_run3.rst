@@ -66,8 +66,17 @@ incremental global route then ran 50 minutes of congestion iterations and stoppe
    wires destroyed on 5073 nets
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-Both ECO rounds now accept congestion in that route and leave it to the detailed router. That has
-not been run.
+Both ECO rounds now accept congestion in that route and leave it to the detailed router. A rerun
+of the first round on this database (6 threads) then got through its incremental route and its
+detailed route, which reached 0 markers, but left 45 antenna violations, and the detailed route of
+the antenna round stopped:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 45 net violations.
+   [ERROR DRT-0352] Input route guides are congested.
+
+So the ECO stage still does not finish on this design, and no repaired timing of run 3 exists.
 
 Clock tree after routing
 ------------------------
