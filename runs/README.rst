@@ -161,7 +161,7 @@ buffers and ties.
      - -930.6
      - -0.594
      - router: 0 markers
-     - running when this row was written
+     - 0 (all decks; density not checked)
      - 65.4% of the L without fill
      - as above
 

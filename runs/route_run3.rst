@@ -117,8 +117,36 @@ write gap, before any further repair work.
 Sign-off of the detailed-route database
 ---------------------------------------
 
-The command ran with ``-D final`` on the database and GDS written from the route stage. The results
-are listed in the runs table and in signoff/pending. Parasitics of two spare tie nets
+The command ran with ``-D final`` on the database and GDS written from the route stage (63 minutes,
+``-j 8``). It ends ``SIGNOFF FAIL`` only because three pending rows (clocks, rtl, drc) no longer had
+anything to hold and the run was made without ``--record``; these rows have been removed, and a
+second run of the timing, power and routing checks with ``--record`` wrote runs/signoff.csv. Every
+other check passes except the open ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -5.407 ns slow (1,289 endpoints); hold -0.594 ns fast, -0.571 ns slow, on SRAM
+       address inputs; mode ``shift`` setup met at every corner
+   * - electrical
+     - 436 slew and 181 capacitance misses at the slow corner
+   * - parasitics
+     - two spare tie nets partial
+   * - clocks
+     - pass: clock skew 0.874 ns, port skew 0.249 ns, clock slew 72 ps at the typical corner
+   * - rtl
+     - pass: 12,118 registers proved, 24 of 39,941 compare points on random runs
+   * - drc, lvs
+     - pass on the main, front-end, back-end and extra decks; density was not checked
+   * - power, ir
+     - 145.7 mW typical; static drop 1.25 mV (0.10%)
+
+The project's own checks on this database: ``scripts/scan_shift.py`` PASS (nine chains, 0
+mismatches), ``scripts/check_floorplan.py`` PASS (65.4% over the L, pair gap 5.22 um, spares 5.28%),
+``scripts/reset_xcheck.py`` PASS, ``scripts/clock_report.tcl`` FAIL on the SRAM advance as above. Parasitics of two spare tie nets
 (``spare_22_4_low``, ``spare_14_1_low``) are partial. On the baseline route the same fault left one
 input pin of each such net apart in the extraction (``spare_21_11_buf_1_0/A``,
 ``spare_8_18_inv_1_1/A``), although the routed wire reaches that pin by a Metal2 and Via1 stack
