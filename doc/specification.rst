@@ -893,6 +893,30 @@ in five steps before timing repair.
 5. A branch that is then more than 60 ps from 1.0 ns changes the size of its buffer, one step from
    ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at a time.
 
+.. list-table:: clock tree of run 3, after the tree (placement parasitics) and on the detailed route
+   :header-rows: 1
+
+   * - figure
+     - after the tree, slow
+     - after the tree, fast
+     - routed, slow
+     - routed, fast
+   * - ``clk`` mean register arrival
+     - 2.902 ns
+     - 1.308 ns
+     - 3.777 ns
+     - 1.512 ns
+   * - ``clk`` register skew
+     - 0.426 ns
+     - 0.221 ns
+     - 0.879 ns
+     - 0.304 ns
+   * - SRAM clock advance
+     - 0.949 to 1.084 ns
+     - 0.336 to 0.494 ns
+     - 0.762 to 1.385 ns
+     - 0.244 to 0.544 ns
+
 ``scripts/clock_report.tcl`` gives these figures and fails when a clock net has more than eight
 loads or an SRAM clock pin is outside its window.
 
