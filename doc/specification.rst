@@ -646,44 +646,47 @@ Floorplan
 
 The block is an L. The northeast quarter of its bounding box belongs to the frame-store DRAM
 controller, so the die and the core are six-corner polygons, and OpenROAD builds the rows inside the
-core polygon only. The die is 2460 um wide. Its height follows from the synthesized area, with the
-buffers that synthesis inserts removed, at a starting utilization of 52% over the L:
+core polygon only. The outline is fixed in the flow settings, because chip integration plans around
+it. It was derived once from the synthesis of the frozen RTL, with the buffers that synthesis inserts
+removed, at a utilization of 52% over the L:
 
 .. code-block:: text
 
-   core area (L)  = (cells + macros) / 0.52 = (1.119 + 1.337) mm2 / 0.52 = 4.72 mm2
-   core height    = 4.72 mm2 / (0.75 x 2440 um) = 2581 um
-   die            = 2460 x 2608.20 um (core height plus 2 x 10 um, rounded up to 7.56 um)
-   notch corner   = (1230.00, 1304.10) um
+   core area (L)  = (cells + macros) / 0.52 = (1.139 + 1.337) mm2 / 0.52 = 4.76 mm2
+   core height    = 4.76 mm2 / (0.75 x 2440 um) = 2603 um
+   die            = 2460 x 2623.32 um (core height plus 2 x 10 um, rounded up to 7.56 um)
+   notch corner   = (1230.00, 1311.66) um
 
 The core is the die less 10 um on every side, snapped to the site grid (0.48 x 3.78 um). The
 width is set by the macro rows. A full-width row holds two 702.8 um working-store macros and a
 784.5 um macro (2190 um) with their gaps, and a half-width row holds one 784.5 um macro. The
-height gives at least 100 um to each of the channels named below, and the rows never set it.
+height gives at least 100 um to each of the channels named below, and the rows never set it. The
+floorplan stops when a new synthesis fills more than 55% of the L, and ``scripts/check_floorplan.py``
+fails when the die or the notch corner differs from the settings.
 
-.. list-table:: outline at RTL freeze
+.. list-table:: outline
    :header-rows: 1
 
    * - figure
      - value
    * - die bounding box
-     - 2460.00 x 2608.20 um
+     - 2460.00 x 2623.32 um (6.453 mm2)
    * - die area (L)
-     - 4.812 mm2, six corners
+     - 4.840 mm2, six corners
    * - core bounding box
-     - (10.08, 11.34) to (2449.92, 2596.86) um
+     - (10.08, 11.34) to (2449.92, 2611.98) um
    * - core area (L)
-     - 4.709 mm2
+     - 4.739 mm2
    * - standard cells, synthesized (buffers removed)
-     - 1.119 mm2, 55,101 logic cells
+     - 1.139 mm2, 55,751 logic cells
    * - macros
      - 1.337 mm2
    * - utilization over the L at the floorplan
-     - 52%
+     - 52.3%
 
 The first synthesis of the RTL gave 1.081 mm2 of cells and a die of 2460 x 2562.84 um. The timing
-changes before freeze added 0.038 mm2, and the floorplan follows the synthesized area, so the die
-grew by 45.36 um in height.
+changes before freeze and the synthesis that keeps register names added 0.058 mm2, which gave the
+fixed height of 2623.32 um.
 
 Macro rows
 ~~~~~~~~~~
@@ -733,13 +736,13 @@ and the height of the northwest arm after N0 and N1 is split equally between C a
    * - channel
      - depth
    * - A
-     - 341.1 um
+     - 356.3 um
    * - B (above the error maps)
-     - 341.1 um
+     - 356.3 um
    * - C
-     - 351.1 um
+     - 366.3 um
    * - D (above the notch line)
-     - 351.1 um
+     - 363.0 um
 
 Gaps
 ~~~~

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # ABC buffers go; repair puts back what placement needs
 remove_buffers
 
-# outline from the synthesized area
+# fixed outline; the synthesized area only has to fit it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,15 +21,17 @@ foreach inst [$block getInsts] {
   }
 }
 set width $floorplan(width)
+set height $floorplan(height)
 set margin $floorplan(margin)
-set core_needed [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set height [expr {$core_needed / (0.75 * ($width - 2 * $margin)) + 2 * $margin}]
-set height [expr {max($height, $floorplan(min_height))}]
-set height [expr {ceil($height / 7.56) * 7.56}]
-set notch_x [expr {$width / 2}]
-set notch_y [expr {$height / 2}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, notch at (%.2f, %.2f)" \
-  $cell_area $macro_area $width $height $notch_x $notch_y]
+set notch_x $floorplan(notch_x)
+set notch_y $floorplan(notch_y)
+set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+set utilization [expr {($cell_area + $macro_area) / $core_l}]
+puts [format "outline: die %.2f x %.2f um, notch at (%.2f, %.2f); cells %.0f um2, macros %.0f um2, %.1f%% of the L" \
+  $width $height $notch_x $notch_y $cell_area $macro_area [expr {100 * $utilization}]]
+if {$utilization > $floorplan(max_utilization)} {
+  fail [format "synthesized cells and macros fill %.1f%% of the L, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $floorplan(max_utilization)}]]
+}
 
 # L-shaped die and core; the northeast quarter belongs to the frame-store controller
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]

@@ -32,9 +32,15 @@ set synth(driver) sg13g2_buf_4
 set synth(load_ff) 6.0
 
 # floorplan
-set floorplan(utilization) 0.52
+# The outline is fixed, since chip integration plans around it: 2460 x 2623.32 um is the bounding
+# box that 52% over the L gave for the synthesis of the frozen RTL. The northeast quarter, above
+# and east of the notch corner, belongs to the frame-store controller.
 set floorplan(width) 2460.0
-set floorplan(min_height) 1890.0
+set floorplan(height) 2623.32
+set floorplan(notch_x) 1230.0
+set floorplan(notch_y) 1311.66
+# the floorplan stops when the synthesized cells and macros fill more of the L than this
+set floorplan(max_utilization) 0.55
 set floorplan(margin) 10.0
 set floorplan(halo) 10.0
 set floorplan(channel_a) 200.0
@@ -60,8 +66,23 @@ set grid(sram_m5_offset) 4.0
 # placement
 set place(density) 0.60
 set place(routability) 1
+set place(timing_driven) [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+# unit {x0 y0 x1 y1} in um: the unit's cells stay inside the box
+set place(regions) [expr {[info exists ::env(PLACE_REGIONS)] ? $::env(PLACE_REGIONS) : {}}]
 set place(repair_tns) 100
 set place(layer_adjust) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# global route: setup repair aims beyond zero by the offset measured between global-route and
+# sign-off slack on the same endpoints; hold repair keeps a margin for the extraction
+set groute(setup_margin) 0.3
+set groute(repair_tns) 100
+set groute(hold_margin) 0.1
+
+# routed ECO rounds: margins over the routed extraction, and new buffers capped at this percentage
+# of the instances
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.05
+set eco(max_buffer_percent) 1
 
 # spare cells
 set spare(tile) 100.0

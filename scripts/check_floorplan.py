@@ -46,6 +46,15 @@ def corners(polygon):
 
 die_points = corners(block.getDieAreaPolygon())
 check(len(die_points) == 6, f"die is an L with {len(die_points)} corners")
+# the outline is fixed in the flow settings: bounding box and notch corner
+want = (setting("floorplan(width)"), setting("floorplan(height)"))
+check(abs(width - want[0]) < 0.001 and abs(height - want[1]) < 0.001,
+      f"die bounding box {width:.2f} x {height:.2f} um (fixed at {want[0]:.2f} x {want[1]:.2f})")
+want_notch = (setting("floorplan(notch_x)"), setting("floorplan(notch_y)"))
+inner = [p for p in die_points if 0 < p[0] < width and 0 < p[1] < height]
+check(len(inner) == 1 and abs(inner[0][0] - want_notch[0]) < 0.001 and abs(inner[0][1] - want_notch[1]) < 0.001,
+      f"notch corner {inner} (fixed at ({want_notch[0]:.2f}, {want_notch[1]:.2f}))")
+notch_x, notch_y = want_notch
 core_points = corners(block.getCoreAreaPolygon())
 core_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(core_points, core_points[1:] + core_points[:1]))) / 2
 
@@ -63,7 +72,7 @@ cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
 utilization = (cell_area + macro_area) / core_area
 print(f"      core {core_area / 1e6:.3f} mm2 over the L, cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2")
-check(0.45 <= utilization <= 0.70, f"utilization over the L {100 * utilization:.1f}% (outline set at {100 * setting('floorplan(utilization)'):.0f}% of synthesized cells)")
+check(0.45 <= utilization <= 0.70, f"utilization over the L {100 * utilization:.1f}% (fixed outline, 52% of the frozen synthesis)")
 
 boxes = []
 for inst in macros:

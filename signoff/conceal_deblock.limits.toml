@@ -74,3 +74,7 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_macroblock"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"
+max = 6453400
