@@ -47,3 +47,32 @@ proc fail {message} {
   puts "FAIL: $message"
   exit 1
 }
+
+# the die outline, macros, placed cells and signal nets of under 40 pins, for flow/units.py
+proc write_units_table {path} {
+  set block [ord::get_db_block]
+  set out [open $path w]
+  set die {}
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend die [$point getX] [$point getY]
+  }
+  puts $out "die $die"
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    puts $out "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] >= 40} { continue }
+    set names {}
+    foreach iterm $iterms {
+      lappend names [[$iterm getInst] getName]
+    }
+    puts $out "net [join [lsort -unique $names] { }]"
+  }
+  close $out
+}
