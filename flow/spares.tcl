@@ -71,27 +71,42 @@ dict for {key length} $row_area {
   set name "spare_${column}_${line}"
   set x [expr {[$core_box xMin] + $column * $tile + $tile / 2}]
   set y [expr {[$core_box yMin] + $line * $tile + $tile / 2}]
-  set low_net [odb::dbNet_create $block ${name}_low]
-  set high_net [odb::dbNet_create $block ${name}_high]
-  set low [odb::dbInst_create $block $tie_low ${name}_tielo]
-  [$low findITerm L_LO] connect $low_net
-  set high [odb::dbInst_create $block $tie_high_master ${name}_tiehi]
-  [$high findITerm L_HI] connect $high_net
-  set members [list $low $high]
+  # Each spare gate has tie cells of its own, beside it: a metal-only change that puts the gate to
+  # use cuts only that gate's tie net, and no tie net spans the group.
+  set members {}
   foreach {master_name count} $spare(masters) {
     set master [$db findMaster $master_name]
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block $master ${name}_[regsub {^sg13g2_} $master_name {}]_$index]
+      set gate ${name}_[regsub {^sg13g2_} $master_name {}]_$index
+      set inst [odb::dbInst_create $block $master $gate]
       lappend members $inst
+      set low_net ""
+      set high_net ""
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isInputSignal] && ![$iterm isClocked]} {
           switch $pin {
             CLK { $iterm connect $clock_net }
-            RESET_B { $iterm connect $high_net }
+            RESET_B {
+              if {$high_net eq ""} {
+                set high_net [odb::dbNet_create $block ${gate}_high]
+                set high [odb::dbInst_create $block $tie_high_master ${gate}_tiehi]
+                [$high findITerm L_HI] connect $high_net
+                lappend members $high
+              }
+              $iterm connect $high_net
+            }
             SCE { $iterm connect $scan_enable }
             SCD { }
-            default { $iterm connect $low_net }
+            default {
+              if {$low_net eq ""} {
+                set low_net [odb::dbNet_create $block ${gate}_low]
+                set low [odb::dbInst_create $block $tie_low ${gate}_tielo]
+                [$low findITerm L_LO] connect $low_net
+                lappend members $low
+              }
+              $iterm connect $low_net
+            }
           }
         } elseif {$pin eq "CLK"} {
           $iterm connect $clock_net
