@@ -147,8 +147,8 @@ proc nearest_tap {taps point target} {
   return $best
 }
 
-proc register_mean {} {
-  return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e9}]
+proc register_mean {{corner slow}} {
+  return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e9}]
 }
 
 proc tree_taps {} {
@@ -443,11 +443,18 @@ proc balance_srams {rounds} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
+    set fast_mean [register_mean fast]
     foreach {inst buffer clock_pins} $sram_buffers {
       set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
       set advance [expr {$register_mean - [arrival $pin slow]}]
       set error [expr {$advance - $sram_advance}]
       set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
+      # the fast corner needs 0.3 ns; a branch short of 0.33 there is made faster while the slow
+      # corner stays under 1.04
+      set fast_advance [expr {$fast_mean - [arrival $pin fast]}]
+      if {$fast_advance < 0.33 && $advance < 1.04 && $error >= -0.06} {
+        set error -0.07
+      }
       if {$error > 0.15 || ($error > 0.06 && $size == 0)} {
         add_stage $buffer
         set action "one more delay stage"
