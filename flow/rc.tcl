@@ -1,7 +1,23 @@
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# Estimated wire capacitance is scaled to the routed extraction for each corner. On run 3's routed
+# database, the nets of the worst paths measured 1.4 times their global-route estimate in the
+# slow-corner extraction, which sign-off takes at 1.12 times nominal, so the estimate is taken at
+# 1.25 times nominal (1.40 slow, 1.10 fast). Resistance is left as it is.
+set estimate_scale {slow 1.40 fast 1.10}
+set setrc [read [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]]
+foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $setrc] {
+  foreach {corner factor} $estimate_scale {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+  }
+}
+
 # Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of Metal2's. On Metal2 to
 # Metal5 the global-route estimate put the tree's mean arrival 0.6 ns after the placement estimate;
 # on Metal4 and Metal5 it came out 0.1 ns before it.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layers {Metal4 Metal5}
+regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $setrc line signal_resistance signal_capacitance
+foreach {corner factor} $estimate_scale {
+  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+  set_wire_rc -corner $corner -signal -resistance $signal_resistance -capacitance [expr {$signal_capacitance * $factor}]
+}
