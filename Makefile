@@ -75,13 +75,13 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp $(BUILD)/groute/$(TOP).odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -5 $(BUILD)/route/route.log; exit 1)
 
 $(BUILD)/eco/stamp: FORCE $(BUILD)/route/$(TOP).odb
-	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/route/$(TOP).odb
+	@$(STAMP) $@ flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/route/$(TOP).odb
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp $(BUILD)/route/$(TOP).odb
 	STAGE=route $(OPENROAD) flow/extract.tcl > $(BUILD)/route/extract.log 2>&1 || (tail -5 $(BUILD)/route/extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -5 $(BUILD)/eco/eco.log; exit 1)
 
 $(BUILD)/eco_size/stamp: FORCE $(BUILD)/eco/$(TOP).odb
-	@$(STAMP) $@ flow/eco_size.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/eco/$(TOP).odb
+	@$(STAMP) $@ flow/eco_size.tcl flow/eco_round.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
 	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
 	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
@@ -140,3 +140,6 @@ cases-check:
 
 bench-check:
 	signoff run signoff/conceal_deblock.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
+
+# revision A1 and the hand-off views
+include $(wildcard mk/*.mk)

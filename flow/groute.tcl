@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 source flow/rc.tcl
 set out $build/groute
 file mkdir $out
+file delete {*}[glob -nocomplain $out/overflow*.rpt]
 
 # The tree's non-default rules (double spacing) go before routing: with them the router ran 150
 # congestion iterations, dropping one rule at a time, and still had overflow.
@@ -26,9 +27,10 @@ foreach {layer adjustment} $adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
 
 # Repair on the global routes. Nets that cross a macro row must go round it through a gap, which
-# the placement estimate does not see: such nets read up to 3 ns late at the first global route.
-# Hold is left to the routed ECO, since hold repair here reroutes after every buffer and managed
-# about one buffer a minute.
+# the placement estimate does not see. While the parasitics come from the global routes, the
+# resizer reroutes each net that it changes, so every repair below is judged on the routes that it
+# leaves; only the nets that legalization moves are routed again after each step, and the design is
+# not routed again as a whole.
 # The SDC is read on the global-route parasitics, since its port budgets take the register nearest the
 # mean clock arrival as their reference.
 set_dont_use $dont_use
@@ -40,23 +42,38 @@ estimate_parasitics -global_routing
 tee -file $out/timing_before_repair.txt {report_worst_slack -max -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_worst_slack -min -digits 3}
 tee -file $out/timing_before_repair.txt -append {report_tns -max -digits 3}
-repair_design
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/overflow_repair_design.rpt
-estimate_parasitics -global_routing
-# The routed extraction at the slow corner read 1.3 ns worse than these estimates after the last
-# repair here (WNS -0.72 against -2.05), so repair aims 250 ps beyond zero, at half the failing endpoints.
-repair_timing -setup -setup_margin 0.25 -repair_tns 50
-global_route -start_incremental
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -allow_congestion -congestion_report_file $out/overflow_repair_timing.rpt
 
-# The incremental routes after repair left some congestion with the clock on Metal4 and Metal5, so
-# the whole design is routed again, which also gives the guides for detailed routing.
-global_route -congestion_iterations 50 -congestion_report_file $out/overflow.rpt -allow_congestion -verbose
+proc legalize_and_reroute {report} {
+  global out
+  global_route -start_incremental
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/$report
+  estimate_parasitics -global_routing
+}
+
+# slew, capacitance and fanout
+repair_design
+legalize_and_reroute overflow_repair_design.rpt
+# setup, aimed beyond zero by the measured offset between these estimates and sign-off
+repair_timing -setup -setup_margin $groute(setup_margin) -repair_tns $groute(repair_tns)
+legalize_and_reroute overflow_repair_timing.rpt
+# hold at the fast corner on the propagated tree, with a margin that survives extraction; setup
+# is protected by the resizer's own check
+repair_timing -hold -hold_margin $groute(hold_margin)
+legalize_and_reroute overflow_repair_hold.rpt
+# slew and capacitance of what the hold buffers and legalization changed
+repair_design
+legalize_and_reroute overflow_final.rpt
+
+# the stage ends with the overflow of its incremental routes counted
+# (the router writes the congestion report only when some gcell overflows)
+set overflow_gcells 0
+if {[file exists $out/overflow_final.rpt]} {
+  set overflow_gcells [regexp -all {bbox = } [read [open $out/overflow_final.rpt]]]
+}
+puts "groute: $overflow_gcells overflow gcells after the last incremental route"
 global_connect
 tee -file $out/check_placement.txt {check_placement -verbose}
 
@@ -139,8 +156,10 @@ foreach net [$block getNets] {
 }
 
 set overflow_boxes {}
-if {[file readable $out/overflow.rpt]} {
-  set overflow_boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read [open $out/overflow.rpt]]]
+foreach report {overflow.rpt overflow_final.rpt} {
+  if {[file readable $out/$report]} {
+    set overflow_boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read [open $out/$report]]]
+  }
 }
 set report {}
 set index 0
@@ -225,6 +244,7 @@ foreach command {
   {report_tns -min -digits 3}
   {report_checks -path_delay max -corner slow -group_path_count 20 -format end}
   {report_checks -path_delay min -corner fast -group_path_count 20 -format end}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 } {
   tee -file $out/timing.txt -append $command
 }

@@ -1,0 +1,107 @@
+# One routed ECO round on the current database, timed on its routed extraction (read by the caller).
+# Repairs change as few cells and wires as they can: sizing comes first and buffering is capped;
+# cells that no repair touched are locked while the new and resized cells are legalized, so that
+# only those move; only the wires of nets on a new, resized or moved cell are destroyed, and only
+# those nets are routed again, incrementally. Antenna repair and detailed routing then repeat until
+# no antenna violation is left, at most three times.
+
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $cells
+}
+
+proc changed_insts {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# legalize with every untouched cell locked; the locks are lifted afterwards
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+        [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc destroy_touched_wires {changed} {
+  array set seen {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set seen([$net getName]) $net
+    }
+  }
+  set count 0
+  foreach {name net} [array get seen] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# mode: "buffers" allows a capped number of new buffers for setup and hold, "sizing" only resizes
+# for setup and adds hold buffers
+proc eco_round {out mode} {
+  global eco
+  set record [open $out/round.txt w]
+  puts $record [format "before: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  remove_fillers
+  set before [snapshot]
+  set count_before [llength [[ord::get_db_block] getInsts]]
+  foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  if {$mode eq "buffers"} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_gate_cloning \
+      -max_buffer_percent $eco(max_buffer_percent)
+  }
+  repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)
+  legalize_changed $before
+  set changed [changed_insts $before]
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]
+  set nets [destroy_touched_wires $changed]
+  puts $record "changed cells [llength $changed] (net count of instances +$added), wires destroyed on $nets nets"
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc_antenna_$rounds.rpt
+    incr rounds
+  }
+  puts $record "antenna rounds $rounds"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  tee -file $out/antenna.txt {check_antennas -verbose}
+  close $record
+  if {![design_is_routed]} {
+    fail "nets left unrouted after the ECO round ($out/round.txt)"
+  }
+}
