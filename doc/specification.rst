@@ -872,6 +872,31 @@ the SRAM inputs have about 5 ns of setup slack and need up to 1.05 ns of hold. T
 tree of its own, rooted at ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``clock_gate``, with the test enable on ``scan_en``, and are kept as the RTL instantiates them.
 
+.. list-table:: clock budget, on the final database
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - ``clk`` insertion (mean register arrival)
+     - 3.50 ns or less
+     - 1.60 ns or less
+   * - ``clk`` register skew
+     - 0.60 ns or less
+     - 0.30 ns or less
+   * - ``ring_clk`` insertion and register skew
+     - 1.50 ns, 0.40 ns
+     - 0.70 ns, 0.20 ns
+   * - SRAM clock advance on the mean register arrival
+     - 0.9 to 1.1 ns
+     - 0.3 ns or more
+
+With 5% of on-chip variation on each side, every nanosecond of insertion that two registers do not
+share costs about 0.1 ns of their path, so the insertion limit keeps that cost under 0.35 ns for
+registers that share only the root. The skew limit is what the setup paths of the filter lanes and
+concealment units can give up at the slow corner after the 0.25 ns of uncertainty.
+``scripts/clock_report.tcl`` fails when any figure is outside its budget.
+
 The tree is built by ``flow/cts.tcl`` with clusters of at most eight sinks within 60 um and a
 buffer every 200 um, ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` elsewhere, and then mended
 in five steps before timing repair.
@@ -934,17 +959,29 @@ Metal4 and Metal5 in both. The non-default rules that the tree builder puts on 2
 removed before global routing, because the router otherwise drops them one at a time while
 congested.
 
+Global placement is timing-driven as well as routability-driven. Wire capacitance in every
+estimate (placement, clock tree and global route) is taken at 1.25 times the platform's per-layer
+values, times the corner's factor, because the nets of the worst paths of run 3 measured 1.4 times
+their global-route capacitance in the slow-corner extraction. Global routing ends with repair on its
+own routes. The resizer reroutes every net that it changes, and only the nets that legalization
+then moves are routed again, incrementally. Repair runs in four steps: slew, capacitance and fanout,
+then setup with a margin of 0.3 ns, then hold at the fast corner with 0.1 ns, then slew and
+capacitance again.
+
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
 because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
 scripted ECO rounds on the routed database, each against parasitics extracted from the routes with
-the kit's OpenRCX rules. The rules hold one nominal model, and sign-off times the slow corner with
-maximum and the fast corner with minimum RC, taken as the nominal capacitance times 1.12 and 0.88, so
-the extraction's capacitance is scaled by those factors for each corner. The constraints are read after the parasitics, because the port budgets
-take the register nearest the mean clock arrival as their reference. The first buffers and resizes for slew, capacitance, setup and hold and
-routes the touched nets again. The second mends slew and capacitance and repairs setup by sizing
-alone, so that cells keep their places and few wires change, and repeats antenna repair until none
-is left.
+the kit's OpenRCX rules and the via resistances of the technology LEF. The rules hold one nominal
+model, and sign-off times the slow corner with maximum and the fast corner with minimum RC, taken as
+the nominal capacitance times 1.12 and 0.88, so the extraction's capacitance is scaled by those
+factors for each corner. On run 3 this extraction read within 0.17 ns of sign-off's on its worst
+100 endpoints. The constraints are read after the parasitics, because the port budgets take the
+register nearest the mean clock arrival as their reference. Each round resizes first and then adds
+buffers, at most 1% of the instances, for setup and hold. Cells that no repair touched are locked
+while the new and resized cells are legalized, and only the wires of nets on a changed cell are
+destroyed and routed again. Antenna repair and detailed routing then repeat until no violation is
+left, at most three times. The second round repairs setup by sizing alone.
 
 Scan
 ----
@@ -992,14 +1029,19 @@ less row length than that takes no group.
      - 2 each
    * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_1``
      - 1 each
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each, the group's own ties
+   * - ``sg13g2_tielo``
+     - one for each gate, beside it
+   * - ``sg13g2_tiehi``
+     - one for each flop, beside it
 
-Every data input of a group is tied low by the group's tie cell, and the flops' resets are tied
-high. The flops take the clock of most flops already placed in their tile, which is ``ring_clk``
-next to the ring logic and ``clk`` elsewhere, join the scan chains like every other flop, and are
-on the clock tree once it is built. Instances are named ``spare_COLUMN_ROW_CELL_INDEX`` by tile.
-Spare cells must take at least 2% of the standard-cell area.
+The data inputs of every spare gate are tied low by a tie cell of that gate's own, and the flops'
+resets are tied high by their own tie-high cell. A metal-only change that puts a gate to use thus
+cuts only that gate's tie net, and no tie net spans the group. The flops take the clock of most
+flops already placed in their tile, which is ``ring_clk`` next to the ring logic and ``clk``
+elsewhere, join the scan chains like every other flop, and are on the clock tree once it is built.
+Instances are named ``spare_COLUMN_ROW_CELL_INDEX`` by tile, and their tie cells add ``_tielo`` or
+``_tiehi``. Spare cells must take at least 2% of the standard-cell area. With their ties they take
+7.95% in run 4 (371 groups).
 
 Changes from the architecture plan
 ----------------------------------

@@ -455,10 +455,12 @@ proc balance_srams {rounds} {
       if {$fast_advance < 0.33 && $advance < 1.04 && $error >= -0.06} {
         set error -0.07
       }
-      if {$error > 0.15 || ($error > 0.06 && $size == 0)} {
+      # one size step moves a branch by about 0.17 ns, so a tolerance of 0.06 ns made run 4's
+      # u_work1 branch swing between 0.891 and 1.066 ns; 0.08 keeps it inside the window
+      if {$error > 0.15 || ($error > 0.08 && $size == 0)} {
         add_stage $buffer
         set action "one more delay stage"
-      } elseif {abs($error) > 0.06} {
+      } elseif {abs($error) > 0.08} {
         set size [expr {$error > 0 ? $size - 1 : $size + 1}]
         if {$size < 0 || $size >= [llength $sizes]} continue
         $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
@@ -494,6 +496,15 @@ tee -file $out/tree.txt {report_clock_skew}
 repair_design -max_wire_length 800
 repair_timing -setup -repair_tns 10 -setup_margin 0.0
 repair_timing -hold -hold_margin 0.03 -repair_tns 100
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# The SRAM branches are balanced once more on the legal rows, since repair and legalization moved
+# one of them 0.1 ns out of its window in run 4.
+estimate_parasitics -placement
+set register_mean [register_mean]
+balance_srams 4
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

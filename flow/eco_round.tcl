@@ -78,11 +78,16 @@ proc eco_round {out mode} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  # the resizer stops with RSZ-0060 at the buffer cap; the round goes on with what it inserted
   if {$mode eq "buffers"} {
-    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_gate_cloning \
-      -max_buffer_percent $eco(max_buffer_percent)
+    if {[catch {repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_gate_cloning \
+          -max_buffer_percent $eco(max_buffer_percent)} message]} {
+      puts $record "setup buffering stopped: $message"
+    }
   }
-  repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)
+  if {[catch {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)} message]} {
+    puts $record "hold repair stopped: $message"
+  }
   legalize_changed $before
   set changed [changed_insts $before]
   set added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]

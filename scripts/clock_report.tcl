@@ -50,7 +50,11 @@ foreach port {clk ring_clk} {
   }
 }
 
-# registers: skew and insertion delay
+# registers: skew and insertion delay, against the clock budget of the specification
+set budget {
+  clk {slow {3.50 0.60} fast {1.60 0.30}}
+  ring_clk {slow {1.50 0.40} fast {0.70 0.20}}
+}
 set report {}
 foreach clock {clk ring_clk} {
   lassign [::clock_arrival::measure $clock] name latencies means
@@ -69,6 +73,13 @@ foreach clock {clk ring_clk} {
     set register_mean($clock,$corner) $mean
     lappend report [format "%-9s %-5s registers %5d  insertion %.3f ns  earliest %.3f  latest %.3f  skew %.3f ns" \
       $clock $corner [llength $times] $mean $early $late [expr {$late - $early}]]
+    lassign [dict get $budget $clock $corner] insertion_limit skew_limit
+    if {$mean > $insertion_limit} {
+      lappend failures [format "%s insertion %.3f ns at the %s corner, over %.2f ns" $clock $mean $corner $insertion_limit]
+    }
+    if {$late - $early > $skew_limit} {
+      lappend failures [format "%s register skew %.3f ns at the %s corner, over %.2f ns" $clock [expr {$late - $early}] $corner $skew_limit]
+    }
   }
 }
 
