@@ -277,13 +277,15 @@ itself causes. A byte counter, cleared by ``ring_rst_n``, keeps the position wit
 Register map
 ~~~~~~~~~~~~
 
-Unmapped addresses read 0 and ignore writes. Configuration registers are staging registers: a write
-changes only the staging set, which reads back as written, and a write to ``COMMIT`` sends the whole
-staging set to the core. Reset values are those of ``ring_rst_n``.
+Configuration registers are staging registers. A write changes only the staging set, which reads
+back as written, and a write to ``COMMIT`` sends the whole staging set to the core. Every access is
+answered, so a write to a read-only or unmapped address is echoed in its response and changes
+nothing. Reset values are those of ``ring_rst_n``. The map is the same in revisions A0 and A1 apart
+from ``STATUS`` bit 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 8 12 52
+   :widths: 14 18 14 10 44
 
    * - address
      - name
@@ -299,22 +301,22 @@ staging set to the core. Reset values are those of ``ring_rst_n``.
      - ``WIDTH_MB``
      - RW
      - 120
-     - picture width in macroblocks, 1 to 120 (bits 6:0)
+     - picture width in macroblocks, 1 to 120
    * - 0x03
      - ``HEIGHT_MB``
      - RW
      - 68
-     - picture height in macroblocks, 1 to 68 (bits 6:0)
+     - picture height in macroblocks, 1 to 68
    * - 0x04, 0x05
      - ``STRIDE``
      - RW
      - 0x0780
-     - line stride in bytes, low byte first; bits 3:0 read 0
+     - line stride in bytes, low byte first
    * - 0x08 to 0x0B
      - ``BUF0_LUMA``
      - RW
      - 0
-     - base of buffer 0's luma plane, least significant byte first; bits 3:0 read 0
+     - base of buffer 0's luma plane, least significant byte first
    * - 0x0C to 0x0F
      - ``BUF0_CHROMA``
      - RW
@@ -334,17 +336,17 @@ staging set to the core. Reset values are those of ``ring_rst_n``.
      - ``DEFAULT_QP``
      - RW
      - 26
-     - QP of a concealed macroblock with no left or top neighbour (bits 5:0, values above 51 are taken as 51)
+     - QP of a concealed macroblock with no left or top neighbour
    * - 0x1C
      - ``COMMIT``
      - W, R
      - 0
-     - a write of any value commits the staging set; bit 0 reads 1 while a commit is in transfer
+     - a write of any value commits the staging set
    * - 0x20
      - ``STATUS``
      - R, clear on read
      - 0
-     - sticky status bits, see below
+     - sticky status bits
    * - 0x21
      - ``PICTURES``
      - R
@@ -354,45 +356,134 @@ staging set to the core. Reset values are those of ``ring_rst_n``.
      - ``CONCEALED_LO``
      - R
      - 0
-     - concealed macroblocks in the last completed picture, bits 7:0; a read captures bits 15:8 for ``CONCEALED_HI``
+     - concealed macroblocks in the last completed picture, bits 7:0
    * - 0x23
      - ``CONCEALED_HI``
      - R
      - 0
-     - bits 15:8, as captured by the last read of ``CONCEALED_LO``
+     - bits 15:8 of the same count, as captured by the last read of ``CONCEALED_LO``
    * - 0x24
      - ``WRITE_ERRORS``
      - R
      - 0
      - write responses with an error since ``rst_n``, saturating at 255
+   * - 0x01, 0x06, 0x07, 0x19 to 0x1B, 0x1D to 0x1F, 0x25 to 0xFF
+     -
+     -
+     - 0
+     - unmapped
+
+Register bits
+~~~~~~~~~~~~~
+
+Every bit of every address is listed below. A reserved bit reads 0, and a write to it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - address
+     - bits
+     - content
+   * - 0x00
+     - 7:0
+     - 0xEC
+   * - 0x02, 0x03
+     - 6:0
+     - ``WIDTH_MB``, ``HEIGHT_MB``
+   * - 0x02, 0x03
+     - 7
+     - reserved
+   * - 0x04
+     - 7:4
+     - ``STRIDE`` bits 7:4
+   * - 0x04
+     - 3:0
+     - reserved, as the stride is a multiple of 16
+   * - 0x05
+     - 7:0
+     - ``STRIDE`` bits 15:8
+   * - 0x08, 0x0C, 0x10, 0x14
+     - 7:4
+     - base bits 7:4
+   * - 0x08, 0x0C, 0x10, 0x14
+     - 3:0
+     - reserved, as every base is a multiple of 16
+   * - 0x09 to 0x0B, 0x0D to 0x0F, 0x11 to 0x13, 0x15 to 0x17
+     - 7:0
+     - base bits 15:8, 23:16 and 31:24 in address order
+   * - 0x18
+     - 5:0
+     - ``DEFAULT_QP``, read back as written (a value above 51 is taken as 51 when committed)
+   * - 0x18
+     - 7:6
+     - reserved
+   * - 0x1C
+     - 0
+     - reads 1 while a commit is in transfer (written data is ignored)
+   * - 0x1C
+     - 7:1
+     - reserved
+   * - 0x20
+     - 4:0
+     - ``STATUS`` events of both revisions
+   * - 0x20
+     - 5
+     - A0: reserved. A1: ``row_concealed``
+   * - 0x20
+     - 7:6
+     - reserved
+   * - 0x21 to 0x24
+     - 7:0
+     - counts, as in the register map
+   * - unmapped addresses
+     - 7:0
+     - reserved
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
+   :widths: 8 18 50 12 12
 
    * - bit
      - name
      - set by
+     - A0
+     - A1
    * - 0
      - ``picture_done``
      - a picture is done
+     - yes
+     - yes
    * - 1
      - ``read_error``
      - a read beat with SLVERR or DECERR
+     - yes
+     - yes
    * - 2
      - ``write_error``
      - a write response with SLVERR or DECERR
+     - yes
+     - yes
    * - 3
      - ``stream_error``
      - a ``picture_start`` flag outside beat 0 of a picture's first macroblock
+     - yes
+     - yes
    * - 4
      - ``concealed``
      - a macroblock was concealed
+     - yes
+     - yes
    * - 5
      - ``row_concealed``
-     - reserved for the A1 revision, reads 0
+     - every macroblock of one row of a picture was lost, and so concealed
+     - reads 0
+     - yes
    * - 7:6
      -
-     - read 0
+     - reserved
+     - reads 0
+     - reads 0
 
 Configuration
 ~~~~~~~~~~~~~
@@ -414,6 +505,15 @@ that cycle kept for the next transfer. The ring side ORs each transfer into ``ST
 ``STATUS`` returns its value and clears it in the same ``ring_clk`` cycle. A transfer that arrives in
 that cycle is kept, so its bits read 1 at the next read. Outside the ring reset no event is lost
 or reported twice.
+
+In revision A1 the ``row_concealed`` event occurs once for each row of a picture in which every
+macroblock is lost, shortly after beat 0 of the row's last macroblock is accepted. A row with one
+received macroblock, in any column, gives no event. The event does not start a transfer by itself.
+It goes with the next transfer that another event starts, and at the latest with the one that
+carries the ``concealed`` event of the row's last macroblock, so bit 5 never reaches ``STATUS`` after
+that ``concealed`` event. Bit 5 follows the clear-on-read rule above. A read in the ``ring_clk`` cycle
+in which a transfer with ``row_concealed`` arrives returns the value before the transfer, and bit 5
+then reads 1 at the next read.
 
 Resets alone
 ~~~~~~~~~~~~
@@ -460,6 +560,18 @@ the last completed picture's summary until the next picture is done.
    * - 3
      - a ``picture_start`` flag was misplaced
 
+Revision A1
+-----------
+
+Revision A1 is a metal-only respin of A0 with the same ports, port timing and register map. It
+differs from A0 in two ways that are seen at the ports.
+
+- Every edge with a temporally concealed macroblock on either side, its own inner edges included,
+  is filtered with a boundary strength of at least 2. Where neither side is intra and no block is
+  coded, A0 takes bS 1 or 0 from the reference indices and motion vectors, and A1 takes bS 2
+  instead, so pixels written near such a macroblock differ between the revisions.
+- ``STATUS`` bit 5 (``row_concealed``) is set as described under Status. A0 reads it as 0.
+
 Shared resources
 ----------------
 
@@ -476,7 +588,7 @@ Shared resources
    * - commit while a picture is being processed
      - the picture keeps its set; the commit applies from the next picture start
    * - ring read of ``STATUS`` in the cycle a transfer arrives
-     - the read returns the old value, and the arriving bits stay set for the next read
+     - the read returns the old value, and the arriving bits, ``row_concealed`` of A1 among them, stay set for the next read
    * - status event in the core in the cycle that it captures a transfer
      - the event goes into the next transfer
    * - read and write of one top-boundary word in one cycle

@@ -1205,6 +1205,16 @@ module conceal_deblock_tb;
     restore_staging();
     ring_check(ADDR_WIDTH);
 
+    // a value of its own in every staging register, written upwards and then downwards, so that
+    // a write decoded at a second address changes a register written before it
+    for (int address = 2; address <= 24; address++)
+      if (is_config(address)) ring_write(address, 8'(address * 37 + 11));
+    for (int address = 0; address < 32; address++) ring_check(address);
+    for (int address = 24; address >= 2; address--)
+      if (is_config(address)) ring_write(address, 8'(address * 59 + 3));
+    for (int address = 0; address < 32; address++) ring_check(address);
+    restore_staging();
+
     // requests for later nodes and responses pass through
     ring_packet(8'h03, ADDR_WIDTH, 8'h11, r0, r1, r2, access);
     if ({r0, r1, r2} != {8'h02, ADDR_WIDTH, 8'h11}) fail($sformatf("forwarded write %02h %02h %02h", r0, r1, r2));
