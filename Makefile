@@ -88,10 +88,13 @@ $(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
 	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
 	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
 
-$(BUILD)/final/stamp: FORCE $(BUILD)/eco_size/$(TOP).odb
-	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/eco_size/$(TOP).odb
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/eco_size/$(TOP).odb
-	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
+# routed ECO rounds before the final database: 1 (eco) or 2 (eco, then eco_size)
+ECO_ROUNDS ?= 1
+LAST_ECO := $(if $(filter 2,$(ECO_ROUNDS)),eco_size,eco)
+$(BUILD)/final/stamp: FORCE $(BUILD)/$(LAST_ECO)/$(TOP).odb
+	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/$(LAST_ECO)/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/$(LAST_ECO)/$(TOP).odb
+	LAST_ECO=$(LAST_ECO) $(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
 	STAGE=final $(OPENROAD) flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 || (tail -5 $(BUILD)/final/extract.log; exit 1)
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final/$(TOP).def -rd gds_path=$@ -rd top=$(TOP) > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)

@@ -970,8 +970,8 @@ capacitance again.
 
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
-because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
-scripted ECO rounds on the routed database, each against parasitics extracted from the routes with
+because the decap cells break the kit's rule M1.b. The last timing misses are repaired in one
+scripted ECO round on the routed database, or two with ``make ECO_ROUNDS=2``, each against parasitics extracted from the routes with
 the kit's OpenRCX rules and the via resistances of the technology LEF. The rules hold one nominal
 model, and sign-off times the slow corner with maximum and the fast corner with minimum RC, taken as
 the nominal capacitance times 1.12 and 0.88, so the extraction's capacitance is scaled by those

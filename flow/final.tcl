@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage eco_size
+read_stage $::env(LAST_ECO)
 set out $build/final
 file mkdir $out
 
