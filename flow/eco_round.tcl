@@ -76,7 +76,31 @@ proc eco_round {out mode} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+
+  # SRAM clock branches
+  # The last buffer of a branch sits at its tap, up to 1.4 mm from the macro, and repair_design
+  # leaves clock nets alone, so a branch over the slew limit at its macro gets sg13g2_buf_16.
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set upsized 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)/([AB]_CLK)\s.*VIOLATED} $line -> inst_name pin]} continue
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr upsized
+      }
+    }
+  }
+  puts $record "SRAM clock buffers upsized for slew: $upsized"
+
+  # scan_en and test_mode are constant under the functional case analysis, and repair skips
+  # constant nets, so they are freed for this repair as in placement
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   # the resizer stops with RSZ-0060 at the buffer cap; the round goes on with what it inserted
   if {$mode eq "buffers"} {
