@@ -1074,3 +1074,9 @@ The design review table (Design review) gives the failing case behind each chang
      - the ring has no flow control, so the first usable cycle after a ring reset must be defined
    * - ``FILTER_LANES`` is 2, and the design has about 52,900 logic cells
      - every lane count meets 400 cycles and 2 lanes is nearest the planned 31,000; the flip-flops (11,300) exceed the plan's estimate, and the outline grows to 2460 x 2562.84 um at 52%
+   * - the outline is fixed at 2460 x 2623.32 um with the notch corner at (1230, 1311.66) um
+     - chip integration plans around a fixed block, so the outline no longer follows each synthesis
+   * - every spare gate has its own tie cells
+     - a group-wide tie net must be cut for every spare gate put to use, and two such nets of 25 pins had partial parasitics
+   * - clock nets run on Metal4 and Metal5 only, and SRAM branches get delay chains
+     - on Metal2 the tree read 0.6 ns later at global route than estimated, and taps near the macros lie 0.3 to 1 ns from the arrival that gives the SRAM advance

@@ -9,7 +9,12 @@ source flow/parasitics.tcl
 set stage $::env(STAGE)
 read_views
 read_db $::env(DB)
-source flow/rc.tcl
+# placement times itself on the platform's wire models, every later stage on flow/rc.tcl
+if {$stage eq "place"} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+} else {
+  source flow/rc.tcl
+}
 switch $stage {
   place {
     read_sdc constraints/conceal_deblock.sdc
