@@ -79,22 +79,45 @@ proc eco_round {out mode} {
 
   # SRAM clock branches
   # The last buffer of a branch sits at its tap, up to 1.4 mm from the macro, and repair_design
-  # leaves clock nets alone, so a branch over the slew limit at its macro gets sg13g2_buf_16.
-  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-  set upsized 0
-  foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)/([AB]_CLK)\s.*VIOLATED} $line -> inst_name pin]} continue
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+  # leaves clock nets alone. Run 4's first round gave every branch over the slew limit an
+  # sg13g2_buf_16, which clocked u_work1 so early that its enable missed setup by 1.77 ns, so each
+  # branch now takes the size that leaves the best setup and hold slack at its macro's pins.
+  set branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized_branches 0
+  foreach inst [sram_instances] {
+    set pins [get_pins -quiet [$inst getName]/*]
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-        incr upsized
+      set original [[$driver getMaster] getName]
+      set best $original
+      set best_score -1e9
+      foreach size $branch_sizes {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set score 1e9
+        foreach pin $pins {
+          foreach property {slack_max slack_min} {
+            set slack [get_property $pin $property]
+            if {[string is double -strict $slack] && $slack < $score} {
+              set score $slack
+            }
+          }
+        }
+        # a larger buffer wins a tie, for its slew
+        if {$score >= $best_score - 0.02} {
+          set best $size
+          set best_score $score
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        incr resized_branches
+        puts $record [format "SRAM clock buffer %s: %s to %s, worst slack at the macro %.3f ns" \
+          [$driver getName] $original $best $best_score]
       }
     }
   }
-  puts $record "SRAM clock buffers upsized for slew: $upsized"
+  puts $record "SRAM clock buffers resized: $resized_branches"
 
   # scan_en and test_mode are constant under the functional case analysis, and repair skips
   # constant nets, so they are freed for this repair as in placement
