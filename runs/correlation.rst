@@ -72,3 +72,50 @@ Sign-off's slow extraction is 1.12 times nominal, so about 1.25 of the ratio lie
 and 1.10 at the fast corner. The global-route setup margin (0.3 ns) and hold margin (0.1 ns) are
 set on that scaled estimate. Whether global route then lies within 0.5 ns of sign-off is measured on
 run 4 (`route_run4 <route_run4.rst>`_).
+
+Run 4, with the scaled estimates
+--------------------------------
+
+The same method on run 4's stage databases, with the worst 100 setup endpoints of its detailed
+route as the flow's extraction times them (that extraction read within 0.17 ns of sign-off's on
+run 3; sign-off's own extraction of run 4 was not used here). Placement is timed on the platform's
+wire models, as the placement stage times itself, and every later stage on ``flow/rc.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst slack (ns)
+     - mean slack (ns)
+     - mean offset (ns)
+     - median offset (ns)
+     - 10% to 90% of offsets (ns)
+   * - placement
+     - 0.883
+     - 1.693
+     - -1.510
+     - -1.375
+     - -1.994 to -0.886
+   * - clock tree
+     - -0.041
+     - 0.642
+     - -0.459
+     - -0.471
+     - -0.611 to -0.138
+   * - global route
+     - -0.564
+     - -0.009
+     - 0.193
+     - 0.252
+     - -0.116 to 0.555
+   * - detailed route, flow extraction
+     - -0.507
+     - 0.183
+     -
+     -
+     -
+
+Global route now reads 0.19 ns pessimistic on average, against 1.29 ns optimistic on run 3, and
+80% of the endpoints lie within 0.56 ns of the routed figure. The global-route setup margin of
+0.3 ns covers the mean offset. Placement still reads 1.5 ns optimistic, since it runs with ideal
+clocks on the platform's capacitance; the placement repair (50 ps of margin) was not changed.

@@ -1,0 +1,202 @@
+A1 metal-only ECO
+=================
+
+Revision A1 is made from the A0 database by ``eco/a1_eco.tcl`` (``make a1-eco``). The script maps
+both changes onto spare cells, moves each used input off its gate's own tie net, leaves the tie
+cells in place, and routes again only the nets whose terminals changed: ``global_route
+-start_incremental`` before the edits, ``odb::dbWire_destroy`` on those nets, ``global_route
+-end_incremental`` and ``detailed_route``. A diode would be a new cell, so any antenna violation
+fails the change. The script then writes the database, DEF and netlist, extracts both corners and
+reports the changed endpoints. ``make a1-checks`` runs the XOR of the front-end layers
+(``scripts/a1_xor.py``) and the spare-cell check (``scripts/a1_spares.py``).
+
+The rebuild of A0 with a tie cell for every spare gate had no final database yet, so its routed
+database from the route stage (before the routed ECO rounds) served as A0, with a GDS streamed
+from it by ``flow/gds.py``. The script was also run on the placed database of the rebuild without
+routing (``make a1-trial``), and on the routed database of run 3 (`route_run3 <route_run3.rst>`_),
+whose spares share one tie net per group, with a copy of the script that accepts the group's tie
+nets. Every run used 2 threads. Nothing here was signed off.
+
+Mapping
+-------
+
+Spare gates are taken nearest to the registers that they serve. The tables give the mapping of
+the current script on the rebuild.
+
+Change 1 lets an edge with a temporally concealed side (class code 2) take bS 2 at least. Where
+the edge is enabled and a side is temporal, bit 1 of the new bS is the inverse of bit 2 and bit 0
+is cleared unless bit 1 was set, which turns 0 and 1 into 2 and leaves 2 to 4 alone. The class
+flags have no loads in A0, so placement put them next to their own inputs, 1.07 mm from the
+strength registers on the rebuild and about 1.4 mm on run 3. The class decode therefore sits at
+the flags, its result is repeated at least every 200 um, and ``flag_enable`` joins it at the
+strength registers.
+
+.. list-table:: change 1, 19 spare cells
+   :header-rows: 1
+
+   * - cells
+     - function
+     - spares
+   * - inv, nor2 (twice), nor2
+     - neither side temporal
+     - ``spare_4_5_inv_1_0``, ``spare_4_5_nor2_1_0``, ``spare_4_3_inv_1_1``, ``spare_4_3_nor2_1_1``, ``spare_4_4_nor2_1_1``
+   * - 4 buf, inv
+     - repeaters
+     - ``spare_4_6_buf_1_0``, ``spare_4_7_buf_1_0``, ``spare_4_9_buf_1_0``, ``spare_4_11_buf_1_0``, ``spare_4_13_inv_1_0``
+   * - nand2
+     - ``temporal_n``, with ``flag_enable``
+     - ``spare_4_14_nand2_1_0``
+   * - inv, mux2, nor2, mux2 (low)
+     - bits 1 and 0 of ``bs_low``
+     - ``spare_4_14_inv_1_0``, ``spare_4_14_mux2_1_0``, ``spare_4_14_nor2_1_0``, ``spare_4_15_mux2_1_0``
+   * - inv, mux2, nor2, mux2 (high)
+     - bits 1 and 0 of ``bs_high``
+     - ``spare_4_14_inv_1_1``, ``spare_5_14_mux2_1_0``, ``spare_5_14_nor2_1_1``, ``spare_3_14_mux2_1_0``
+
+Change 2 follows the register plan of the A1 RTL: ``row_parity``, ``row_received``,
+``pending[5]``, ``transfer_events[5]`` and ``status[5]`` are spare flops, and bit 5 of
+``read_value`` takes ``status[5]`` when ``STATUS`` is read. The transfer start, the ring-side take
+and the ``STATUS`` hold term have no RTL name in the netlist and are found from the gates that load
+bit 0 of the same registers. The gates use only the low tie level, because a spare gate has no
+high tie of its own.
+
+.. list-table:: change 2, 13 gates and 5 flops
+   :header-rows: 1
+
+   * - cells
+     - function
+     - spares
+   * - sdfrbp, xor2
+     - ``row_parity``, row end
+     - ``spare_4_9_sdfrbp_1_1``, ``spare_5_9_xor2_1_0``
+   * - inv, nand2, o21ai, sdfrbp
+     - ``row_received``
+     - ``spare_5_9_inv_1_1``, ``spare_5_9_nand2_1_1``, ``spare_5_9_o21ai_1_0``, ``spare_5_9_sdfrbp_1_0``
+   * - nor2, nand2
+     - ``ev_row_concealed`` (inverted)
+     - ``spare_5_9_nor2_1_1``, ``spare_5_9_nand2_1_0``
+   * - o21ai, sdfrbp
+     - ``pending[5]``
+     - ``spare_7_7_o21ai_1_0``, ``spare_7_7_sdfrbp_1_0``
+   * - mux2, sdfrbp
+     - ``transfer_events[5]``
+     - ``spare_7_7_mux2_1_0``, ``spare_7_7_sdfrbp_1_1``
+   * - 3 nand2, sdfrbp (``ring_clk``)
+     - ``status[5]``
+     - ``spare_7_8_nand2_1_1``, ``spare_7_7_nand2_1_1``, ``spare_7_8_nand2_1_0``, ``spare_7_8_sdfrbp_1_0``
+   * - inv, o21ai
+     - ``read_value[5]``
+     - ``spare_7_7_inv_1_1``, ``spare_7_6_o21ai_1_0``
+
+The mapping changes the terminals of 102 nets: the new spare outputs, the tie nets of the used
+inputs, the register outputs and D nets that the changes read, three reset nets and the three
+found nets. On the placed database:
+
+.. code-block:: text
+
+   instances after rewiring: 91167 before, 91167 after, 0 added, moved or resized
+   PASS: every change within 30 spare cells, no cell added, removed, moved or resized, fill unchanged
+
+Routed runs
+-----------
+
+The change 1 decode was reworked three times on the way to the mapping above, each time on what
+the routed run showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, change 1 decode
+     - routing (min)
+     - antenna violations
+     - change 1 setup slack, slow (ns)
+   * - run 3 A0, no change
+     -
+     -
+     - 5.638 (``far_y_low`` to ``bs_low[0]``)
+   * - run 3, decode at the strength registers
+     - 15.6
+     - 1 (``flag_q_class[0]``, Metal4 ratio 511.69)
+     - not timed
+   * - run 3, o21ai at the flags, no repeater
+     - 16.0
+     - 0
+     - 1.153, ``temporal_n`` at 0.285 pF and 4.24 ns slew
+   * - run 3, repeaters 460 um apart
+     - 43.9 (three jumper rounds)
+     - 1 (``a1_temporal_n_1`` at a buffer, Metal4 ratio 358.93)
+     - not timed
+   * - run 3, repeaters 230 um apart
+     - 14.6
+     - 0
+     - 1.873 (``flag_enable`` to ``bs_high[0]``)
+   * - rebuild, repeaters 217 um apart, o21ai at the flags
+     - 14.6
+     - 2
+     - not timed
+   * - rebuild, current mapping (repeaters 178 um apart, nand2 at the registers)
+     - 15.7
+     - 1 (``next_y[0]``)
+     - not timed
+
+Jumpers inserted by ``repair_antennas -jumper_only`` on the detailed routes left the violation in
+place after three rounds, so the script no longer tries them. On the rebuild the two violations
+were on ``flag_enable`` at the o21ai input (Metal4 ratio 368.00), which is why ``flag_enable`` now
+enters at the strength registers, and on ``u_loss_tracker.next_y[0]`` at the existing A0 buffer
+``place37438`` (Metal2 ratio 273.28). With the current mapping the first is gone and the second
+remains with the same ratio. It is a side effect of routing the whole of a source net again, and
+the script has no fix for it yet. The router ended with 0 violations in
+every run, and no cell was added, moved or resized (293,849 instances on the rebuild).
+
+The A1 GDS of the run 3 run without repeaters was compared with the GDS of run 3. Every front-end
+layer and Cont is identical:
+
+.. code-block:: text
+
+   1/0   Activ.drawing             1683771.809    1683771.809      0.000        0
+   5/0   GatPoly.drawing           1038396.553    1038396.553      0.000        0
+   6/0   Cont.drawing               222983.238     222983.238      0.000        0
+  14/0   pSD.drawing               2267858.313    2267858.313      0.000        0
+  31/0   NWell.drawing             2309540.982    2309540.982      0.000        0
+  PASS: 17 front-end layers and Cont identical
+
+The spare-cell check on that run found no cell added, removed, moved or resized, all 193,512 fill
+cells unchanged, 13 and 18 spare cells used, and failed on the old tie structure as it should,
+since 742 group tie nets drive inputs of more than one gate.
+
+Equivalence
+-----------
+
+The next-state function and the asynchronous reset of every changed register were compared with
+the A1 RTL (both patches applied to a copy of the tree): ``bs_low`` and ``bs_high`` bits 0 to 2,
+the five new registers and ``read_value[5]``, and as controls ``read_value[4]``, ``status[0]``,
+``pending[0]`` and ``transfer_events[0]``. Both sides were read into Yosys, the RTL with
+``read_slang``, ``proc`` and ``flatten``, the netlist with the kit's Liberty functions. The cone of
+each D input was cut at registers matched by name, the spare flops by the mapping, registers that
+reset to 1 were taken as held inverted in the netlist, and each pair was proved with ``sat
+-prove`` on a miter that ignores X of the RTL. All 32 proofs passed on the netlist of the current
+mapping and on the routed netlist of the first run 3 run. With the A0 netlist in place of the A1
+netlist, the proofs of ``bs_low[0]``, ``bs_high[1]`` and ``read_value[5]`` fail, as they should.
+This comparison is not a project script, and the ``equiv`` check of sign-off against ``make
+a1-synth`` was not run.
+
+Checks seen failing
+-------------------
+
+``scripts/a1_xor.py`` was run with an A1 GDS in which one ``sg13g2_nand2_1`` of the run 3 GDS was
+moved by 0.48 um. It failed with Activ 1.786 um2, GatPoly 1.298 um2, Cont 0.518 um2 and pSD
+0.626 um2 of XOR (``FAIL: 4 front-end layers differ``), and with ``FAIL: no layout at ...`` for a
+missing file. ``scripts/a1_spares.py`` was run on a copy of a trial database with one spare moved
+by one site and one used input moved onto another gate's tie net, and failed with ``FAIL: 1
+instances moved`` and ``FAIL: tie net spare_7_8_nand2_1_1_low of spare_7_8_nand2_1_1_tielo drives
+1 inputs of other cells``.
+
+Open and not run
+----------------
+
+- No A1 database of the rebuild passes yet, because of the ``next_y[0]`` antenna violation, so
+  no A1 GDS of the rebuild exists and its change 1 slack was not measured.
+- ``make a1-eco`` on the final A0 database, which did not exist.
+- The XOR and the spare-cell check on an A1 database of the rebuild.
+- ``signoff run`` with the A1 configuration, the clock-domain crossing check, the scan shift
+  simulation of the A1 chains, and the kit's DRC and LVS decks on the A1 GDS.
