@@ -164,6 +164,24 @@ buffers and ties.
      - 0 (all decks; density not checked)
      - 65.4% of the L without fill
      - as above
+   * - `route_run4`_, global route after repair
+     - global route, repair on its own routes
+     - -0.248
+     - -8.38
+     - 0.065
+     - 0 gcells after the last incremental route
+     - not run
+     - 9.13 m of global routes
+     - 55,751 synthesized
+   * - `route_run4`_, final database
+     - one routed ECO round, sign-off
+     - -0.782
+     - -1.36 (8 endpoints)
+     - met
+     - router: 0 markers
+     - see the record
+     - 66.1% of the L without fill
+     - as above
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -174,6 +192,7 @@ buffers and ties.
 .. _groute_clean: groute_clean.rst
 .. _route_signoff: route_signoff.rst
 .. _route_run3: route_run3.rst
+.. _route_run4: route_run4.rst
 
 Records
 -------
@@ -200,3 +219,12 @@ Records
   register names.
 - `route_run3 <route_run3.rst>`_: run 3 to detailed route with the new synthesis and clock tree,
   the ECO that stopped in its incremental route, and sign-off of the detailed-route database.
+- `correlation <correlation.rst>`_: the worst 100 endpoints through every stage of runs 3 and 4, and
+  the capacitance scaling of the estimates.
+- `place_run4 <place_run4.rst>`_: timing-driven global placement, placement coloured by unit, and
+  the unit region that the placer could not take.
+- `route_run4 <route_run4.rst>`_: run 4 from the fixed outline to sign-off, with repair on the
+  global routes and one routed ECO round.
+- `a1_function <a1_function.rst>`_: the A1 RTL, model and bench patches, and their bench, coverage
+  and mutant results.
+- `a1_eco <a1_eco.rst>`_: the A1 metal-only ECO on spare cells, the XOR and spare checks.
