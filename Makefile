@@ -88,8 +88,8 @@ $(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
 	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
 	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
 
-# routed ECO rounds before the final database: 1 (eco) or 2 (eco, then eco_size)
-ECO_ROUNDS ?= 1
+# routed ECO rounds before the final database: 2 (eco, then eco_size) or 1 (eco)
+ECO_ROUNDS ?= 2
 LAST_ECO := $(if $(filter 2,$(ECO_ROUNDS)),eco_size,eco)
 $(BUILD)/final/stamp: FORCE $(BUILD)/$(LAST_ECO)/$(TOP).odb
 	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/$(LAST_ECO)/$(TOP).odb

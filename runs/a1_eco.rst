@@ -200,3 +200,8 @@ Open and not run
 - The XOR and the spare-cell check on an A1 database of the rebuild.
 - ``signoff run`` with the A1 configuration, the clock-domain crossing check, the scan shift
   simulation of the A1 chains, and the kit's DRC and LVS decks on the A1 GDS.
+
+On run 4's final database after one ECO round (``make a1-eco`` with the A0 database and GDS held
+as they were) the script stopped the same way, with one antenna violation on
+``u_loss_tracker.next_y[0]`` (cumulative ratio against a required 200 on Metal2). It was not run on
+the final database of two ECO rounds.

@@ -54,11 +54,21 @@ Stages
      - -2.70
      - +0.033
      - 131 cells changed, wires of 203 nets destroyed and routed again, 69 hold buffers
-   * - sign-off, final database
+   * - sign-off, after the first ECO round
      - -0.782
      - -1.357 (8 endpoints)
      - met
      - see below
+   * - second ECO round (sizing), flow extraction
+     - +0.129
+     - 0
+     - +0.043
+     - 9 cells changed: one SRAM clock buffer back to ``sg13g2_buf_2``, 7 hold buffers, 1 resize
+   * - sign-off, final database (two ECO rounds)
+     - met
+     - 0
+     - met
+     - setup and hold met at every corner in both modes; see below
 
 Global route read 0.19 ns pessimistic against the routed extraction on the worst 100 endpoints
 (run 3: 1.29 ns optimistic), so the scaled estimates did what they were set for. The repair at
@@ -100,7 +110,27 @@ wire to its macro, so its delay, slew and corner spread follow that wire. The ne
 the last buffer beside the macro's clock pins and drive the long wire from the tap with a strong
 buffer, so that branch delay depends on cells rather than wire.
 
-Sign-off of the final database
+The second round
+----------------
+
+The second round (``flow/eco_size.tcl``, sizing only, on the extraction of the first round) judged
+the SRAM clock branches on routed parasitics and took ``sram_clkbuf_10`` back from
+``sg13g2_buf_16`` to ``sg13g2_buf_2``, which removed the miss at ``u_work2``'s enable. It added 7
+hold buffers and resized one cell:
+
+.. code-block:: text
+
+   before: setup -0.919 ns, hold 0.033 ns
+   SRAM clock buffer sram_clkbuf_10: sg13g2_buf_16 to sg13g2_buf_2, worst slack at the macro 0.091 ns
+   changed cells 9 (net count of instances +7), wires destroyed on 0 nets
+   final extraction: setup +0.129 ns, hold +0.043 ns
+
+The round destroyed no wire although 9 cells changed, and the nets that lost their loads to the new
+buffers kept their old routes into the detailed router, which reported 21 markers and cleared them
+in its own passes. Why no wire was found on those nets was not found; LVS of the result is in the
+sign-off below. The final database of run 4 is this round's (``ECO_ROUNDS`` is now 2 by default).
+
+Sign-off after the first round
 ------------------------------
 
 ``signoff run signoff/conceal_deblock.toml`` on ``build/final`` (``-j 8``, the command that
