@@ -173,10 +173,19 @@ buffers and ties.
      - not run
      - 9.13 m of global routes
      - 55,751 synthesized
-   * - `route_run4`_, final database
+   * - `route_run4`_, one ECO round
      - one routed ECO round, sign-off
      - -0.782
      - -1.36 (8 endpoints)
+     - met
+     - router: 0 markers
+     - not run (stopped)
+     - 66.1% of the L without fill
+     - as above
+   * - `route_run4`_, final database
+     - two routed ECO rounds, sign-off
+     - met
+     - 0
      - met
      - router: 0 markers
      - see the record

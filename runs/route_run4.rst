@@ -133,8 +133,8 @@ sign-off below. The final database of run 4 is this round's (``ECO_ROUNDS`` is n
 Sign-off after the first round
 ------------------------------
 
-``signoff run signoff/conceal_deblock.toml`` on ``build/final`` (``-j 8``, the command that
-``make signoff`` runs):
+``signoff run signoff/conceal_deblock.toml`` on the database of the first round (``-j 8``, the
+command that ``make signoff`` runs):
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +151,13 @@ Sign-off after the first round
    * - parasitics
      - every net complete; the partial spare tie nets of run 3 are gone with the per-gate ties, and
        the pending row was removed
-   * - every other check
-     - see the run's last lines in the closing table of the README
+   * - passed
+     - bench, size, structure, placement, antenna, crossings, equiv, grid, coverage, corners, macros,
+       clocks, exceptions, constrained, gatesim, sdc, power, mutants, routing, IR drop, rtl, LVS
+   * - not finished
+     - DRC was stopped after 56 minutes once the second round had replaced this database
 
-The project's own checks on the final database: ``scripts/scan_shift.py`` PASS (nine chains, 0
+The project's own checks on that database: ``scripts/scan_shift.py`` PASS (nine chains, 0
 mismatches), ``scripts/check_floorplan.py`` PASS (die and notch as fixed, 66.1% over the L, spares
 7.13% of the routed cells), ``scripts/reset_xcheck.py`` PASS, ``scripts/clock_report.tcl`` FAIL:
 
@@ -168,6 +171,35 @@ mismatches), ``scripts/check_floorplan.py`` PASS (die and notch as fixed, 66.1% 
 The capacitance misses at ``ws_f_wr_data`` were already in the routed extraction before the ECO;
 the ECO's ``repair_design`` did not take them, and why was not found. Not run on this database: the
 A1 ECO (it ran on the route-stage database, `a1_eco <a1_eco.rst>`_) and the hand-off views.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/conceal_deblock.toml`` on the database of the second round (``-j 6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup and hold met at every corner in both modes (the check failed only because the pending
+       row for slack, removed during the run, had nothing left to hold)
+   * - electrical
+     - slow corner: 13 slew pins over, worst ``u_work1`` A_CLK 1.870 ns against 0.595 ns, and 35
+       capacitance pins over, worst ``ws_f_wr_data[106]`` 396 fF against 300 fF
+   * - passed
+     - bench, size, structure, placement, antenna, crossings, coverage, grid, equiv, parasitics,
+       corners, constrained, clocks, exceptions, sdc, macros, power, gatesim, routing, IR drop, LVS,
+       mutants, rtl
+   * - DRC
+     - DRC_RESULT
+
+The own checks on this database: ``scripts/scan_shift.py`` PASS, ``scripts/check_floorplan.py``
+PASS, ``scripts/clock_report.tcl`` FAIL (insertion 3.622 ns and skew 0.829 ns at the slow corner,
+SRAM advance 0.587 to 1.352 ns slow and 0.198 to 0.571 ns fast); the reset check is on the RTL and
+passes. The hand-off views (``make views``) were built from it, and the pin tables of the
+integration notes regenerated.
 
 .. image:: pictures/route_run4.png
    :width: 600
