@@ -184,9 +184,9 @@ buffers and ties.
      - as above
    * - `route_run4`_, final database
      - two routed ECO rounds, sign-off
-     - met
+     - +0.229
      - 0
-     - met
+     - +0.064
      - router: 0 markers
      - see the record
      - 66.1% of the L without fill

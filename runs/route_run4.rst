@@ -65,9 +65,9 @@ Stages
      - +0.043
      - 9 cells changed: one SRAM clock buffer back to ``sg13g2_buf_2``, 7 hold buffers, 1 resize
    * - sign-off, final database (two ECO rounds)
-     - met
+     - +0.229
      - 0
-     - met
+     - +0.064
      - setup and hold met at every corner in both modes; see below
 
 Global route read 0.19 ns pessimistic against the routed extraction on the worst 100 endpoints
@@ -175,7 +175,8 @@ A1 ECO (it ran on the route-stage database, `a1_eco <a1_eco.rst>`_) and the hand
 Sign-off of the final database
 ------------------------------
 
-``signoff run signoff/conceal_deblock.toml`` on the database of the second round (``-j 6``):
+``signoff run signoff/conceal_deblock.toml`` on the database of the second round (``-j 6``, 73
+minutes):
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,9 @@ Sign-off of the final database
    * - check
      - result
    * - slack
-     - setup and hold met at every corner in both modes (the check failed only because the pending
-       row for slack, removed during the run, had nothing left to hold)
+     - setup +0.229 ns (slow) and hold +0.064 ns (fast), met at every corner in both modes (the check
+       failed only because the pending row for slack, removed during the run, had nothing left to
+       hold); power 142.0 mW typical, static IR drop 0.11%
    * - electrical
      - slow corner: 13 slew pins over, worst ``u_work1`` A_CLK 1.870 ns against 0.595 ns, and 35
        capacitance pins over, worst ``ws_f_wr_data[106]`` 396 fF against 300 fF
@@ -193,7 +195,13 @@ Sign-off of the final database
        corners, constrained, clocks, exceptions, sdc, macros, power, gatesim, routing, IR drop, LVS,
        mutants, rtl
    * - DRC
-     - DRC_RESULT
+     - pass on every deck (73 minutes)
+   * - verdict
+     - ``SIGNOFF FAIL``: slack only for the stale pending row, ``record`` because runs/signoff.csv
+       still held run 3's figures (rewritten afterwards by a ``--record`` run of the
+       design, bench, size, slack, electrical, placement, parasitics, power, IR, routing, clocks,
+       exceptions, constrained, SDC and corners checks on the same database, which passed all of
+       them but electrical), electrical open
 
 The own checks on this database: ``scripts/scan_shift.py`` PASS, ``scripts/check_floorplan.py``
 PASS, ``scripts/clock_report.tcl`` FAIL (insertion 3.622 ns and skew 0.829 ns at the slow corner,
