@@ -498,12 +498,33 @@ if {$route} {
   }
   say "\nwires destroyed on $destroyed nets"
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+  detailed_route {*}$route_options
+
+  # antenna repair without diodes
+  # A diode would be a new cell, and repair_antennas inserts jumpers only while no net has detailed
+  # routes. A touched net that breaks a ratio is routed again with Metal2 closed to the global
+  # router, so its vertical runs go to Metal4 and each gate is reached by a via stack at its pin.
+  set repaired {}
+  if {[check_antennas]} {
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL" && [check_antennas -net $name]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend repaired $name
+      }
+    }
+  }
+  if {[llength $repaired]} {
+    say "routed again with Metal2 closed: [join $repaired {, }]"
+    set_global_routing_layer_adjustment Metal2 1.0
+    global_route -allow_congestion
+    set_global_routing_layer_adjustment Metal2 [dict get $layer_adjustment Metal2]
+    detailed_route {*}$route_options
+  }
   say [format "routing time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
   compare_cells "after routing"
 
-  # A diode would be a new cell, and jumpers inserted on the detailed routes left a violation in
-  # place after three rounds, so any antenna violation fails the change.
+  # A diode would be a new cell, so any antenna violation left fails the change.
   set problems {}
   set antennas [check_antennas]
   tee -file $out/antenna.txt {check_antennas -verbose}

@@ -140,13 +140,90 @@ the routed run showed.
      - not timed
 
 Jumpers inserted by ``repair_antennas -jumper_only`` on the detailed routes left the violation in
-place after three rounds, so the script no longer tries them. On the rebuild the two violations
-were on ``flag_enable`` at the o21ai input (Metal4 ratio 368.00), which is why ``flag_enable`` now
-enters at the strength registers, and on ``u_loss_tracker.next_y[0]`` at the existing A0 buffer
-``place37438`` (Metal2 ratio 273.28). With the current mapping the first is gone and the second
-remains with the same ratio. It is a side effect of routing the whole of a source net again, and
-the script has no fix for it yet. The router ended with 0 violations in
-every run, and no cell was added, moved or resized (293,849 instances on the rebuild).
+place after three rounds. On the rebuild the two violations were on ``flag_enable`` at the o21ai
+input (Metal4 ratio 368.00), which is why ``flag_enable`` now enters at the strength registers, and
+on ``u_loss_tracker.next_y[0]`` at the existing A0 buffer ``place37438`` (Metal2 ratio 273.28).
+With the current mapping the first is gone and the second remains with the same ratio. The router
+ended with 0 violations in every run, and no cell was added, moved or resized (293,849 instances
+on the rebuild).
+
+Antenna on ``next_y[0]``
+------------------------
+
+The change 2 loads of ``u_loss_tracker.next_y[0]`` (``spare_5_9_xor2_1_0/A`` and
+``spare_4_9_sdfrbp_1_1/D``) lie about 300 um south of its driver. The global router gave the whole
+vertical run one Metal2 guide (``Metal2 561600 979200 568800 1281600``), and the detailed router
+followed it. The driver reaches that Metal2 piece only through Metal3 and a Via2 at its top, so
+while Metal2 is etched the piece of about 247 um by 0.2 um touches only the input of
+``place37438`` (gate area 0.1807 um2), through a Via1 5 um from that Via2. That gives the ratio of
+273.28. In this OpenROAD ``repair_antennas -jumper_only`` adds jumpers to global routes only while
+no net has detailed routes, so on a routed database it can only insert diodes, which are new cells.
+
+The script now checks antennas after the first detailed route. A touched net that breaks a ratio
+loses its wire and is routed again with Metal2 closed to the global router (layer adjustment 1.0),
+then detailed routing runs once more. The vertical run of ``next_y[0]`` moved to Metal4, and each
+load is reached by a via stack at its pin:
+
+.. list-table:: ``next_y[0]`` after the repair, run 4's final database
+   :header-rows: 1
+
+   * - pin
+     - Metal2 ratio
+   * - ``place37438/A``
+     - 0.81
+   * - ``fanout40903/A``
+     - 6.50
+   * - ``spare_4_9_sdfrbp_1_1/D``
+     - 2.50
+   * - ``spare_5_9_xor2_1_0/A``
+     - 0.33
+
+The other 66 nets routed again keep their routes from the first pass. The second detailed route
+runs its iterations over the whole die, so routing took 18.7 minutes instead of 10.1.
+
+A1 on run 4's final database
+----------------------------
+
+``make a1-eco`` and ``make a1-checks`` were run on run 4's final database (two ECO rounds) on 3
+threads:
+
+.. code-block:: text
+
+   change 1 ... spare cells used: 19 (limit 30)
+   change 2 ... spare cells used: 18 (limit 30)
+   instances after rewiring: 293956 before, 293956 after, 0 added, moved or resized
+   wires destroyed on 67 nets
+   routed again with Metal2 closed: u_loss_tracker.next_y\[0\]
+   antenna violations: 0
+   router violations: 0
+   change 1 setup slack, slow corner, routed: 2.611 ns at u_filter_sequencer.u_edge_strength.bs_high[0]$_SDFF_PN0_/D
+
+   PASS: 17 front-end layers and Cont identical
+   added 0, removed 0, moved 0, resized 0
+   fill: 195543 in A0, 195543 in A1, 0 changed
+   PASS: every change within 30 spare cells, no cell added, removed, moved or resized, fill unchanged
+
+.. list-table:: changed endpoints on the A1 extraction of the flow
+   :header-rows: 1
+
+   * - endpoints
+     - check
+     - slack (ns)
+   * - whole design
+     - setup, hold
+     - 0.129, 0.044
+   * - change 1, slow corner
+     - setup
+     - 2.61 (``bs_high[0]``) to 6.66
+   * - change 1, fast corner
+     - hold
+     - 0.27 to 0.41
+   * - change 2, ``clk``
+     - setup, hold
+     - 4.28 to 6.67, 0.20 to 0.25
+   * - change 2, ``ring_clk``
+     - setup, hold
+     - 11.16 (``read_value[5]``), 0.28 and 0.36
 
 The A1 GDS of the run 3 run without repeaters was compared with the GDS of run 3. Every front-end
 layer and Cont is identical:
@@ -194,14 +271,6 @@ instances moved`` and ``FAIL: tie net spare_7_8_nand2_1_1_low of spare_7_8_nand2
 Open and not run
 ----------------
 
-- No A1 database of the rebuild passes yet, because of the ``next_y[0]`` antenna violation, so
-  no A1 GDS of the rebuild exists and its change 1 slack was not measured.
-- ``make a1-eco`` on the final A0 database, which did not exist.
-- The XOR and the spare-cell check on an A1 database of the rebuild.
-- ``signoff run`` with the A1 configuration, the clock-domain crossing check, the scan shift
-  simulation of the A1 chains, and the kit's DRC and LVS decks on the A1 GDS.
-
-On run 4's final database after one ECO round (``make a1-eco`` with the A0 database and GDS held
-as they were) the script stopped the same way, with one antenna violation on
-``u_loss_tracker.next_y[0]`` (cumulative ratio against a required 200 on Metal2). It was not run on
-the final database of two ECO rounds.
+- ``signoff run`` with the A1 configuration (equivalence against ``make a1-synth``, crossings,
+  the kit's DRC and LVS decks on the A1 GDS), the scan shift simulation of the A1 chains and the
+  clock report were not run on this A1 database. ``make signoff`` runs them.
