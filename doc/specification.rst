@@ -899,7 +899,7 @@ concealment units can give up at the slow corner after the 0.25 ns of uncertaint
 
 The tree is built by ``flow/cts.tcl`` with clusters of at most eight sinks within 60 um and a
 buffer every 200 um, ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` elsewhere, and then mended
-in five steps before timing repair.
+in six steps before timing repair.
 
 1. The tree builder estimates every wire as straight. A tree net whose load lies beyond a macro row,
    where both L-shaped routes between driver and load cross a macro, is routed round the row through
@@ -913,13 +913,25 @@ in five steps before timing repair.
    gate's clock pin is moved to the register-tree buffer that arrives one gated-subtree delay, less
    100 ps, ahead of the mean register arrival. Step 2 then runs again, since an early gated subtree
    can be delayed and a late one cannot.
-4. The SRAM clock pins are kept off the tree while it is built. Each macro then gets one buffer beside
+4. The tree builder also hangs some branches on a parent far across the die. In run 4 a level-3
+   buffer in the east was driven over 1.35 mm of wire from the west arm, and its 461 registers
+   arrived up to 0.47 ns after the mean. The top of a subtree of 64 registers or more, all after the
+   mean and with their mean more than 120 ps after it, moves to a tree buffer within 400 um, with no
+   macro in the way, whose output arrives that much earlier than the subtree's input. Where there is
+   none, the buffer that drives the subtree takes ``sg13g2_buf_16``.
+5. The SRAM clock pins are kept off the tree while it is built. Each macro then gets a buffer beside
    a tap of the register tree that is no later than the arrival that gives the advance above, near
-   the macro and with no macro in the way. Near the macros the tree's levels lie 0.3 to 1 ns from
-   that arrival, so a chain of ``sg13g2_buf_2`` delay stages in front of the buffer makes up the
-   difference, one stage at a time on the measured advance.
-5. A branch that is then more than 60 ps from 1.0 ns changes the size of its buffer, one step from
-   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at a time.
+   the macro and with no macro in the way, and a second buffer 4 um outside the macro's halo, in line
+   with its clock pins. The first drives the wire to the second, which drives only the clock pins.
+   With one buffer at the tap, run 4 drove up to 1.4 mm of wire straight into the pins, at a slew of
+   1.87 ns against the macro's limit of 0.595 ns. Near the macros the tree's levels lie 0.3 to 1 ns
+   from the arrival that gives the advance, so a chain of ``sg13g2_buf_2`` delay stages in front of
+   the first buffer makes up the difference, one stage at a time on the measured advance.
+6. A branch that is then more than 80 ps from 1.0 ns changes the size of the buffer at its tap, one
+   step from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` at a time. A step moves the branch by up to
+   0.19 ns, so a branch still outside 80 ps takes the pair of sizes, at the tap and at the macro
+   (``sg13g2_buf_1`` to ``sg13g2_buf_8``), that brings it nearest 1.0 ns with at least 0.33 ns at
+   the fast corner.
 
 .. list-table:: clock tree of run 3, after the tree (placement parasitics) and on the detailed route
    :header-rows: 1

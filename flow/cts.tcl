@@ -348,6 +348,95 @@ foreach gate $gates {
 
 balance_subtrees 3
 
+# late subtrees
+# The tree builder hangs some branches on a parent far across the die: in run 4 one level-3 buffer
+# drove a 1.35 mm wire from the west arm to the east, and its 461 registers arrived up to 0.47 ns
+# after the mean. The top of such a subtree (64 registers or more, all after the mean and their mean
+# more than 120 ps after it) moves to a tree buffer within 400 um whose output arrives that much
+# earlier than its current input; where there is none, its driver takes the largest buffer.
+proc advance_subtrees {rounds} {
+  global block
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    array unset count
+    array unset total
+    array unset earliest
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners slow] * 1e9}]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        set node [driver_of $net]
+        if {$node eq ""} break
+        set master [[$node getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          set input A
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+          set input CLK
+        } else {
+          break
+        }
+        incr count($node)
+        set total($node) [expr {([info exists total($node)] ? $total($node) : 0.0) + $time}]
+        set earliest($node) [expr {min([info exists earliest($node)] ? $earliest($node) : 1e9, $time)}]
+        set net [[$node findITerm $input] getNet]
+      }
+    }
+    set late {}
+    foreach node [array names count] {
+      if {$count($node) < 64 || ![string match sg13g2_buf_* [[$node getMaster] getName]]} continue
+      if {$earliest($node) > $mean && $total($node) / $count($node) > $mean + 0.12} {
+        lappend late $node
+      }
+    }
+    set tops {}
+    foreach node $late {
+      set parent [driver_of [[$node findITerm A] getNet]]
+      if {$parent eq "" || [lsearch -exact $late $parent] < 0} {
+        lappend tops $node
+      }
+    }
+    if {![llength $tops]} break
+    set taps [tree_taps]
+    foreach node $tops {
+      set lateness [expr {$total($node) / $count($node) - $mean}]
+      set target [expr {[arrival [$node getName]/A slow] - $lateness}]
+      set below [subtree $node]
+      set point [center $node]
+      set best ""
+      set best_cost 1e30
+      foreach {tap time} $taps {
+        if {[lsearch -exact $below $tap] >= 0} continue
+        if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
+        set tap_point [center $tap]
+        set length [distance $tap_point $point]
+        if {$length > 400 || [detour $tap_point $point]} continue
+        set cost [expr {abs($time - $target) + $length / 4000.0}]
+        if {$cost < $best_cost} {
+          set best $tap
+          set best_cost $cost
+        }
+      }
+      set driver [driver_of [[$node findITerm A] getNet]]
+      if {$best ne "" && abs([dict get $taps $best] - $target) < 0.1} {
+        [$node findITerm A] disconnect
+        [$node findITerm A] connect [[$best findITerm X] getNet]
+        set action "moved to [$best getName]"
+      } elseif {$driver ne "" && [[$driver getMaster] getName] ne "sg13g2_buf_16" && \
+                [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        set action "driver [$driver getName] to sg13g2_buf_16"
+      } else {
+        set action "left"
+      }
+      puts [format "round %d: %s, %d registers %.3f ns after the mean, %s" $round [$node getName] \
+        $count($node) $lateness $action]
+    }
+    estimate_parasitics -placement
+  }
+}
+advance_subtrees 4
+
 # SRAM branch
 # Each macro gets a buffer beside a tap that is no later than the target, near the macro and with no
 # macro in the way. Near the macros the tree's levels lie 0.3 to 1 ns from the target, so the branch
@@ -384,6 +473,9 @@ proc branch_tap {point target} {
   fail "no tap for an SRAM branch at [format %.3f $target] ns among [expr {[llength $taps] / 2}] taps"
 }
 
+# The branch buffer at the tap drives the long wire to a second buffer beside the macro's clock pins.
+# With the only buffer at the tap, run 4 drove up to 1.4 mm of wire straight into the pins, at a slew
+# of 1.87 ns against the macro's 0.595 ns, and the wire's routed length set the advance.
 set sram_buffers {}
 set index 0
 foreach {inst clock_pins} $sram_pins {
@@ -394,12 +486,28 @@ foreach {inst clock_pins} $sram_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$tap findITerm X] getNet]
   [$buffer findITerm X] connect $net
-  foreach iterm $clock_pins {
-    $iterm connect $net
-  }
   lassign [$tap getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_clkleaf_$index]
+  set leaf_net [odb::dbNet_create $block sram_clkleaf_net_$index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  foreach iterm $clock_pins {
+    $iterm connect $leaf_net
+  }
+  lassign $point x y
+  set box [$inst getBBox]
+  set clearance [expr {[um $floorplan(halo)] + [um 4]}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $clearance - [[$leaf getMaster] getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $clearance}]
+  }
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
   lappend sram_buffers $inst $buffer $clock_pins
   incr index
 }
@@ -438,9 +546,10 @@ proc add_stage {buffer} {
   $stage setPlacementStatus PLACED
 }
 
+# the buffer at the tap drives the branch's long wire, so it takes sizes from sg13g2_buf_4 up
 proc balance_srams {rounds} {
   global sram_buffers sram_advance register_mean
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
     set fast_mean [register_mean fast]
@@ -475,6 +584,42 @@ proc balance_srams {rounds} {
     estimate_parasitics -placement
     if {!$changed} break
   }
+  fine_tune_srams
+}
+
+# One size step of the buffer at the tap moves a branch by up to 0.19 ns, so a branch can swing
+# across the window. Such a branch takes the pair of sizes, at the tap and beside the macro, that
+# brings it nearest the target, keeping 0.33 ns at the fast corner. A resized cell's nets lose their
+# estimate, so each pair is timed on a new one.
+proc fine_tune_srams {} {
+  global sram_buffers sram_advance register_mean
+  set fast_mean [register_mean fast]
+  foreach {inst buffer clock_pins} $sram_buffers {
+    set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
+    if {abs($register_mean - [arrival $pin slow] - $sram_advance) <= 0.08} continue
+    set leaf [driver_of [[lindex $clock_pins 0] getNet]]
+    set best {}
+    set best_error 1e9
+    foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      foreach leaf_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_size]
+        estimate_parasitics -placement
+        set error [expr {abs($register_mean - [arrival $pin slow] - $sram_advance)}]
+        if {$fast_mean - [arrival $pin fast] < 0.33} {
+          set error [expr {$error + 1.0}]
+        }
+        if {$error < $best_error} {
+          set best [list $size $leaf_size]
+          set best_error $error
+        }
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    puts [format "%s: %s at the tap, %s at the macro, %.3f ns from the target" [$inst getName] {*}$best $best_error]
+  }
+  estimate_parasitics -placement
 }
 balance_srams 12
 
