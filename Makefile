@@ -100,15 +100,34 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final/$(TOP).def -rd gds_path=$@ -rd top=$(TOP) > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/final/$(TOP).def -rd png=$(BUILD)/final/layout.png
 
-# the whole design from a clean checkout to GDS, then sign-off and the own checks; the sign-off
-# verdict is the run's result, and each own check still runs after a failing sign-off
-signoff: gds
-	signoff run signoff/conceal_deblock.toml --out build/signoff/conceal_deblock -j $(THREADS); \
+# The whole design from a clean checkout: A0 to GDS, A1 from A0's spare cells, both signed off side
+# by side, then the own checks on both final databases. Every check runs after a failing one, and
+# the run fails when any of them fails.
+SIGNOFF_THREADS ?= $(THREADS)
+signoff: gds a1-eco a1-synth
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/conceal_deblock.toml -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock \
+	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock.log 2>&1 & a0=$$!; \
+	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock_a1 \
+	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock_a1.log 2>&1; \
 	status=$$?; \
+	wait $$a0 || status=1; \
+	tail -3 $(BUILD)/signoff/conceal_deblock.log $(BUILD)/signoff/conceal_deblock_a1.log; \
 	python3 scripts/scan_shift.py --odb $(BUILD)/final/$(TOP).odb --out $(BUILD)/scan_shift_final --threads $(THREADS) || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final/$(TOP).odb || status=1; \
 	STAGE=final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || status=1; \
+	grep -v '^\[' $(BUILD)/final/clock_report.log | tail -n +5; \
 	python3 scripts/reset_xcheck.py --out $(BUILD)/reset_xcheck || status=1; \
+	python3 scripts/scan_shift.py --odb $(A1_FINAL)/$(TOP).odb --out $(BUILD)/scan_shift_a1 --threads $(THREADS) || status=1; \
+	python3 scripts/check_floorplan.py $(A1_FINAL)/$(TOP).odb || status=1; \
+	STAGE=a1/final $(OPENROAD) scripts/clock_report.tcl > $(A1_FINAL)/clock_report.log 2>&1 || status=1; \
+	grep -v '^\[' $(A1_FINAL)/clock_report.log | tail -n +5; \
+	python3 scripts/reset_xcheck.py --design $(A1)/design.json --out $(BUILD)/reset_xcheck_a1 || status=1; \
+	klayout -b -r scripts/a1_xor.py -rd a0=$(BUILD)/final/$(TOP).gds -rd a1=$(A1_FINAL)/$(TOP).gds \
+	  -rd threads=$(THREADS) > $(A1_FINAL)/xor.txt 2>&1 || status=1; \
+	cat $(A1_FINAL)/xor.txt; \
+	$(A1_SPARES) --a0 $(BUILD)/final/$(TOP).odb --a1 $(A1_FINAL)/$(TOP).odb $(A1_OWNERS) > $(A1_FINAL)/spares.txt 2>&1 || status=1; \
+	grep -v '^\[' $(A1_FINAL)/spares.txt; \
 	exit $$status
 
 clock-report: cts

@@ -13,6 +13,7 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 parser = argparse.ArgumentParser()
 parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("RTL", "COPY"),
                     help="compile COPY in place of the design file RTL")
+parser.add_argument("--design", default="design.json", help="design file, from the project root")
 parser.add_argument("--out", default=os.environ.get("BUILD", "build") + "/reset_xcheck")
 parser.add_argument("--timeout", type=int, default=600)
 args = parser.parse_args()
@@ -39,7 +40,7 @@ def run(command, log):
 
 
 # design files, with any replacement
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads((ROOT / args.design).read_text())
 replacements = dict(args.replace)
 for original in replacements:
     if original not in design["files"]:
