@@ -44,44 +44,177 @@ proc legalize_changed {before} {
 }
 
 proc destroy_touched_wires {changed} {
-  array set seen {}
+  set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set seen([$net getName]) $net
+      dict set touched [$net getName] $net
     }
   }
-  set count 0
-  foreach {name net} [array get seen] {
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr count
     }
   }
-  return $count
+  return [dict keys $touched]
+}
+
+proc routed_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The checks report a pin by its full name, in which brackets of an instance name are literal and
+# those of a macro pin name index a bus.
+proc pin_named {name} {
+  set cut [string last / $name]
+  if {$cut < 0} {
+    return [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  set inst [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+  set port [string range $name [expr {$cut + 1}] end]
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] eq $port} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# slew, capacitance and fanout violations as {kind pin limit value}
+proc violations {args} {
+  tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -max_fanout -violators {*}$args]
+  set found {}
+  set kind ""
+  foreach line [split $report \n] {
+    regexp {^max (slew|capacitance|fanout)} $line -> kind
+    if {[string match {*(VIOLATED)} $line]} {
+      lappend found [list $kind {*}[lrange $line 0 2]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc location {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $pins]
+  list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]
+}
+
+# equivalent cells of lower drive resistance, smallest first
+proc stronger_cells {inst port} {
+  global dont_use
+  set cell [get_lib_cells -of_objects $inst]
+  set library [get_name [get_property $cell library]]
+  set resistance [get_property [get_lib_pins $library/[get_name $cell]/$port] drive_resistance]
+  set found {}
+  foreach candidate [sta::find_equiv_cells $cell] {
+    set name [get_name $candidate]
+    if {$name in $dont_use || [get_property $candidate dont_use]} continue
+    if {[get_property [get_lib_pins $library/$name/$port] drive_resistance] < 0.9 * $resistance} {
+      lappend found [list [get_property $candidate area] $name]
+    }
+  }
+  return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
+}
+
+# the smallest size that clears the driver's net without a new violation on its inputs, or none
+proc size_driver {driver} {
+  set inst [get_cells -of_objects $driver]
+  set original [get_name [get_lib_cells -of_objects $inst]]
+  set net [get_nets -of_objects $driver]
+  set inputs {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set input [get_nets -quiet -of_objects $pin]
+    if {$input ne ""} {
+      lappend inputs $input [violations -net $input]
+    }
+  }
+  foreach size [stronger_cells $inst [get_property $driver lib_pin_name]] {
+    replace_cell $inst $size
+    set clean [expr {[violations -net $net] eq ""}]
+    foreach {input known} $inputs {
+      foreach item [violations -net $input] {
+        if {$item ni $known} {
+          set clean 0
+        }
+      }
+    }
+    if {$clean} {
+      return $size
+    }
+  }
+  replace_cell $inst $original
+  return ""
+}
+
+# A net that no size clears gets a buffer: beside the driver for its own limit, taking every load;
+# at the cluster of loads over their slew limit, taking those; and for fanout, at the loads farthest
+# from the driver, taking as many as the excess needs. Returns the number of buffers.
+proc buffer_net {driver items} {
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set kinds [lmap item $items {lindex $item 0}]
+  set pins [lmap item $items {pin_named [lindex $item 1]}]
+  set names {-buffer_name eco_buffer -net_name eco_net}
+  if {"fanout" in $kinds} {
+    set item [lindex $items [lsearch -exact $kinds fanout]]
+    set limit [expr {int([lindex $item 2])}]
+    set excess [expr {int([lindex $item 3]) - $limit}]
+    lassign [location $driver] x y
+    set distances {}
+    foreach load $loads {
+      lassign [location $load] load_x load_y
+      lappend distances [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load]
+    }
+    set loads [lmap pair [lsort -real -decreasing -index 0 $distances] {lindex $pair 1}]
+    set count 0
+    while {$excess > 0} {
+      set group [lrange $loads 0 [expr {min($excess, $limit - 1)}]]
+      set loads [lrange $loads [llength $group] end]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $group -location [location $group] {*}$names
+      incr excess [expr {1 - [llength $group]}]
+      incr count
+    }
+    return $count
+  }
+  # insert_buffer without load pins legalizes the whole design when it places the buffer
+  if {[lsearch -exact $pins $driver] >= 0} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [location $driver] {*}$names
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location [location $pins] {*}$names
+  }
+  return 1
 }
 
 # mode: "buffers" allows a capped number of new buffers for setup and hold, "sizing" only resizes
 # for setup and adds hold buffers
 proc eco_round {out mode} {
-  global eco
+  global eco libs
   set record [open $out/round.txt w]
   puts $record [format "before: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
   remove_fillers
   set before [snapshot]
+  set routed [routed_nets]
   set count_before [llength [[ord::get_db_block] getInsts]]
-  foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
 
   # SRAM clock branches
-  # The last buffer of a branch sits at its tap, up to 1.4 mm from the macro, and repair_design
-  # leaves clock nets alone. Run 4's first round gave every branch over the slew limit an
-  # sg13g2_buf_16, which clocked u_work1 so early that its enable missed setup by 1.77 ns, so each
-  # branch now takes the size that leaves the best setup and hold slack at its macro's pins.
+  # The electrical repair leaves clock nets alone, so the buffer that drives each macro's clock
+  # pins takes the size that leaves the best setup and hold slack at the macro. Sized for slew
+  # alone, run 4's branches clocked u_work1 so early that its enable missed setup by 1.77 ns.
   set branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized_branches 0
   foreach inst [sram_instances] {
@@ -119,11 +252,62 @@ proc eco_round {out mode} {
   }
   puts $record "SRAM clock buffers resized: $resized_branches"
 
-  # scan_en and test_mode are constant under the functional case analysis, and repair skips
-  # constant nets, so they are freed for this repair as in placement
+  # slew, capacitance and fanout
+  # repair_design judges a net by its own wire estimate, which on run 4 put every net that the
+  # extraction showed over its limit under it, and so it repaired none of them. The violations
+  # are therefore taken from the extracted timing and repaired here, sizing before buffering.
+  # scan_en and test_mode are constant under the functional case analysis, and the checks skip
+  # constant nets, so they are freed for this repair as in placement.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  sta::make_equiv_cells [lindex [get_libs [file rootname [file tail [lindex $libs(slow) 0]]]] 0]
+  set drivers [dict create]
+  set items [dict create]
+  foreach item [violations] {
+    set pin [pin_named [lindex $item 1]]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
+    set name [get_full_name $driver]
+    dict set drivers $name $driver
+    dict lappend items $name $item
+  }
+  set resized 0
+  set unsized {}
+  dict for {name driver} $drivers {
+    set size [size_driver $driver]
+    if {$size ne ""} {
+      incr resized
+      puts $record "$name: $size"
+    } else {
+      lappend unsized $name
+    }
+  }
+
+  # The sizes above are tried before the incremental global route starts, because it marks the
+  # nets of every cell that it sees swapped, and repair_timing then drops the wires of all marked
+  # nets, even where the cell went back to its old size. The chosen sizes are set aside and set
+  # again once it runs.
+  set sized {}
+  foreach inst [changed_insts $before] {
+    lappend sized $inst [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+  }
+  foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach {inst master} $sized {
+    $inst swapMaster $master
+  }
+
+  # buffers where no size clears the net
+  set buffers 0
+  foreach name $unsized {
+    set count [buffer_net [pin_named $name] [dict get $items $name]]
+    incr buffers $count
+    puts $record "$name: $count buffers"
+  }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts $record "electrical repair: [dict size $drivers] nets, $resized drivers resized, $buffers buffers"
   repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   # the resizer stops with RSZ-0060 at the buffer cap; the round goes on with what it inserted
   if {$mode eq "buffers"} {
@@ -135,11 +319,34 @@ proc eco_round {out mode} {
   if {[catch {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)} message]} {
     puts $record "hold repair stopped: $message"
   }
+  foreach item [violations] {
+    puts $record "left on the extraction: [lrange $item 0 1]"
+  }
   legalize_changed $before
   set changed [changed_insts $before]
   set added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]
-  set nets [destroy_touched_wires $changed]
-  puts $record "changed cells [llength $changed] (net count of instances +$added), wires destroyed on $nets nets"
+
+  # Most nets lose their wires before this point: insert_buffer drops the wire of the net that it
+  # splits, and repair_timing drops those of every net that the incremental global route marked.
+  # The nets without wires are therefore counted against the routed set from before the repairs.
+  set touched [destroy_touched_wires $changed]
+  set unrouted {}
+  foreach name $routed {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  set elsewhere {}
+  foreach name $unrouted {
+    if {$name ni $touched} {
+      lappend elsewhere $name
+    }
+  }
+  puts $record "changed cells [llength $changed] (net count of instances +$added), wires destroyed on [llength $unrouted] nets, [llength $elsewhere] of them on no changed cell"
+  foreach name $elsewhere {
+    puts $record "  unrouted without a changed cell: $name"
+  }
   global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
   set rounds 0
