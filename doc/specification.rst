@@ -989,10 +989,16 @@ model, and sign-off times the slow corner with maximum and the fast corner with 
 the nominal capacitance times 1.12 and 0.88, so the extraction's capacitance is scaled by those
 factors for each corner. On run 3 this extraction read within 0.17 ns of sign-off's on its worst
 100 endpoints. The constraints are read after the parasitics, because the port budgets take the
-register nearest the mean clock arrival as their reference. Each round first sizes the last buffer
-of every SRAM clock branch, from ``sg13g2_buf_2`` to ``sg13g2_buf_16``, for the best setup and hold
-slack at its macro, because repair leaves clock nets alone. It then resizes and adds
-buffers, at most 1% of the instances, for setup and hold. Cells that no repair touched are locked
+register nearest the mean clock arrival as their reference. Each round first sizes the buffer
+that drives each macro's clock pins, from ``sg13g2_buf_2`` to ``sg13g2_buf_16``, for the best
+setup and hold slack at the macro, because repair leaves clock nets alone. Slew, capacitance and
+fanout are then repaired from the extracted timing. Each driver of a net over a limit takes the
+smallest equivalent cell that clears the net without a new miss on its inputs, and where none does,
+a buffer goes beside the driver (its own limit), at the loads over their slew limit, or at the
+farthest loads (fanout). The resizer's ``repair_design`` is not used there, because it judges each
+net on its own wire estimate, under which every net that run 4's extraction showed over its limit
+was within it. The round then resizes and adds buffers, at most 1% of the instances, for setup and
+hold. Cells that no repair touched are locked
 while the new and resized cells are legalized, and only the wires of nets on a changed cell are
 destroyed and routed again. Antenna repair and detailed routing then repeat until no violation is
 left, at most three times. The second round repairs setup by sizing alone.
