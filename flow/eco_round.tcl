@@ -114,15 +114,21 @@ proc location {pins} {
   list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]
 }
 
-# equivalent cells of lower drive resistance, smallest first
+# kit cells of the same function and lower drive resistance, smallest first
+# sta::find_equiv_cells crashes on a cell that has no equivalent (sg13g2_mux4_1 on run 5), so the
+# sizes are found by the kit's names, which differ only in the drive suffix.
 proc stronger_cells {inst port} {
   global dont_use
   set cell [get_lib_cells -of_objects $inst]
   set library [get_name [get_property $cell library]]
+  if {![string match sg13g2_stdcell* $library] || ![regexp {^(.*)_[0-9]+$} [get_name $cell] -> base]} {
+    return {}
+  }
   set resistance [get_property [get_lib_pins $library/[get_name $cell]/$port] drive_resistance]
   set found {}
-  foreach candidate [sta::find_equiv_cells $cell] {
+  foreach candidate [get_lib_cells -quiet $library/${base}_*] {
     set name [get_name $candidate]
+    if {![regexp "^${base}_\[0-9\]+\$" $name]} continue
     if {$name in $dont_use || [get_property $candidate dont_use]} continue
     if {[get_property [get_lib_pins $library/$name/$port] drive_resistance] < 0.9 * $resistance} {
       lappend found [list [get_property $candidate area] $name]
@@ -259,7 +265,6 @@ proc eco_round {out mode} {
   # scan_en and test_mode are constant under the functional case analysis, and the checks skip
   # constant nets, so they are freed for this repair as in placement.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  sta::make_equiv_cells [lindex [get_libs [file rootname [file tail [lindex $libs(slow) 0]]]] 0]
   set drivers [dict create]
   set items [dict create]
   foreach item [violations] {
