@@ -95,6 +95,12 @@ scheme = "qualified"
 from = ["u_ring_registers.commit_*", "u_ring_registers.transfer_*"]
 reason = "the configuration and status words are held while their handshake is in flight, and taken only on the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["spare_7_7_sdfrbp_1_1"]
+to = ["spare_7_8_sdfrbp_1_0"]
+reason = "change 2 maps transfer_events[5] and status[5] onto these spare flops, so bit 5 of the status word crosses as the other transfer bits do: held while the status handshake is in flight and taken only on the synchronized request"
+
 [[allow]]
 what = "constant_output"
 names = ["fs_araddr[0]", "fs_araddr[1]", "fs_araddr[2]", "fs_araddr[3]", "fs_awaddr[0]", "fs_awaddr[1]", "fs_awaddr[2]", "fs_awaddr[3]"]
