@@ -971,7 +971,10 @@ Metal4 and Metal5 in both. The non-default rules that the tree builder puts on 2
 removed before global routing, because the router otherwise drops them one at a time while
 congested.
 
-Global placement is timing-driven as well as routability-driven. Wire capacitance in every
+Every port that switches gets an ``sg13g2_buf_4`` at detailed placement, after the scan chains are
+stitched. Clock inputs have their trees, and ``scan_en`` and ``test_mode`` are constant in both
+modes. Run 5 and earlier runs had no port buffers, and sign-off found 195 ports that met logic
+directly. Global placement is timing-driven as well as routability-driven. Wire capacitance in every
 estimate (placement, clock tree and global route) is taken at 1.25 times the platform's per-layer
 values, times the corner's factor, because the nets of the worst paths of run 3 measured 1.4 times
 their global-route capacitance in the slow-corner extraction. Global routing ends with repair on its

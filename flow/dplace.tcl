@@ -13,6 +13,11 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing|no objects).
   fail "constraint matches nothing: $line"
 }
 
+# a buffer at every port that switches
+# buffer_ports leaves out clock inputs and the inputs under case analysis (scan_en and test_mode,
+# constant in both modes)
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # electrical repair, then legal rows
 # scan_en and test_mode are constant under the functional case analysis, and repair skips
 # constant nets, so they are freed for this repair to get buffer trees for the test modes
