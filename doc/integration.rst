@@ -63,14 +63,11 @@ for the supply at the block must therefore hold the block's share of 2.5%.
      - 2.5% of the supply
      - specification, Power grid
    * - measured static drop, fed at every TopMetal1 pin shape
-     - 1.25 mV (0.10%)
-     - run 3, detailed-route database, sign-off IR check
+     - 1.38 mV (0.12%) on VSS, 1.18 mV (0.10%) on VDD
+     - run 5, final database, sign-off IR check
    * - power on the bench workload, typical corner
-     - 145.7 mW (about 121 mA at 1.2 V)
-     - run 3, as above
-
-Run 3 is the latest run with a measured drop, and its database has had no routed ECO. The drop
-must be measured again on the final database.
+     - 142.1 mW (about 118 mA at 1.2 V)
+     - run 5, as above
 
 Clocks and resets
 -----------------
@@ -212,18 +209,18 @@ latch, and the flops of each clock are cut into chains of equal length to within
    * - chain
      - clock
      - ports
-     - flops (run 3)
+     - flops (run 5)
    * - 0 to 7
      - ``clk``
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
-     - 1,575, except 1,574 in chains 0 and 4
+     - 1,575
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 389
+     - 387
 
-The chain lengths were traced by the scan shift simulation on the netlist of run 3's detailed-route
-database, which shifted every chain with no mismatch.
+The chain lengths were traced by the floorplan and scan target check on run 5's final database,
+and the scan shift simulation shifted every chain of that database with no mismatch.
 
 Spare cells
 -----------
@@ -243,16 +240,16 @@ the cell that it uses (specification, Spare cells). Instances are named
      - run
    * - spare groups
      - 371
-     - run 3, detailed-route database
+     - run 5, final database
    * - share of the routed standard-cell area
-     - 5.28%, with two tie cells shared by each group
-     - run 3, floorplan and scan target check
-   * - groups left untouched after A1
-     - not yet measured
-     - no A1 database exists yet
+     - 7.14%, with a tie cell for every spare gate
+     - run 5, floorplan and scan target check
+   * - groups untouched after A1
+     - 355 (A1 uses 37 spare cells in 16 groups)
+     - run 5, A1 database, spare-cell check
 
-Both A1 changes are built from spare cells only. The number of groups that are left for later
-metal changes will be filled in once the A1 ECO has run on the final database.
+Both A1 changes are built from spare cells only, so 355 groups are left whole for later metal
+changes, and the used groups keep their other cells.
 
 Hand-off views
 --------------

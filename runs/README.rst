@@ -191,6 +191,24 @@ buffers and ties.
      - see the record
      - 66.1% of the L without fill
      - as above
+   * - `route_run5`_, global route after repair
+     - global route, repair on its own routes
+     - -0.531
+     - -0.97
+     - +0.057
+     - 0 gcells after the last incremental route
+     - not run
+     - 9.12 m of global routes
+     - 55,751 synthesized
+   * - `route_run5`_, final database
+     - make signoff from a clean checkout, two routed ECO rounds, sign-off
+     - -0.089
+     - -0.12 (2 endpoints)
+     - +0.064
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 7.15 m of wire
+     - as above
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -202,6 +220,7 @@ buffers and ties.
 .. _route_signoff: route_signoff.rst
 .. _route_run3: route_run3.rst
 .. _route_run4: route_run4.rst
+.. _route_run5: route_run5.rst
 
 Records
 -------
@@ -237,3 +256,5 @@ Records
 - `a1_function <a1_function.rst>`_: the A1 RTL, model and bench patches, and their bench, coverage
   and mutant results.
 - `a1_eco <a1_eco.rst>`_: the A1 metal-only ECO on spare cells, the XOR and spare checks.
+- `route_run5 <route_run5.rst>`_: split SRAM clock branches, late subtrees moved, electrical repair
+  from the extracted timing, and one make signoff of both revisions from a clean checkout.

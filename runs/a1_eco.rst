@@ -268,9 +268,19 @@ by one site and one used input moved onto another gate's tie net, and failed wit
 instances moved`` and ``FAIL: tie net spare_7_8_nand2_1_1_low of spare_7_8_nand2_1_1_tielo drives
 1 inputs of other cells``.
 
-Open and not run
-----------------
+A1 on run 5's final database
+----------------------------
 
-- ``signoff run`` with the A1 configuration (equivalence against ``make a1-synth``, crossings,
-  the kit's DRC and LVS decks on the A1 GDS), the scan shift simulation of the A1 chains and the
-  clock report were not run on this A1 database. ``make signoff`` runs them.
+``make signoff`` ran ``make a1-eco`` on run 5's final database with 8 threads. The mapping is the
+same (19 and 18 spare cells, 67 nets routed again), routing took 5.1 minutes, and no antenna or
+router violation was left, so the Metal2 step did not run. Change 1's strength path has 2.796 ns of
+setup slack at the slow corner. The XOR of the front-end layers is empty, the spare-cell check
+passes, and scan shift, the floorplan check and the reset check (on the A1 RTL) pass. The A1
+sign-off fails on the same slack and clock-pin slew as A0, and on five nets that the change loads
+take to a fanout of 9 or 10 (runs/route_run5.rst). The script has no fanout check yet.
+
+Open
+----
+
+- Fanout: a change load on a net that is already at 8 loads must go through a spare buffer.
+- A1 shares A0's open sign-off items (runs/route_run5.rst).
