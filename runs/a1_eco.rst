@@ -276,8 +276,8 @@ same (19 and 18 spare cells, 67 nets routed again), routing took 5.1 minutes, an
 router violation was left, so the Metal2 step did not run. Change 1's strength path has 2.796 ns of
 setup slack at the slow corner. The XOR of the front-end layers is empty, the spare-cell check
 passes, and scan shift, the floorplan check and the reset check (on the A1 RTL) pass. The A1
-sign-off fails on the same slack and clock-pin slew as A0, and on five nets that the change loads
-take to a fanout of 9 or 10 (runs/route_run5.rst). The script has no fanout check yet.
+sign-off fails on the same slack and clock-pin slew as A0, and on four driver pins that the change
+loads take to a fanout of 9 or 10 (runs/route_run5.rst). The script has no fanout check yet.
 
 Open
 ----

@@ -220,9 +220,11 @@ was killed when the machine ran out of memory (the two sign-off runs, the views 
 round ran at once). Before that it had found change 2's crossing between the spare flops
 ``spare_7_7_sdfrbp_1_1`` (``clk``) and ``spare_7_8_sdfrbp_1_0`` (``ring_clk``) unlisted. The entry is
 now in ``signoff/conceal_deblock_a1.toml`` (commit de66f37), and the A1 sign-off was run again on the
-same database with it. Crossings, equivalence against the A1 RTL, frozen (no cell added, removed,
-moved or resized, and the kept layers, pins and tree), LVS and IR pass there, and slack and clocks
-fail as on A0. Electrical fails on fanout as well:
+same database with it, and ended SIGNOFF FAIL on slack, clocks, electrical and record. Crossings,
+equivalence against the A1 RTL, frozen (no cell added, removed, moved or resized, and the kept
+layers, pins and tree), DRC on every deck, LVS and IR pass there, and slack and clocks fail as on
+A0. Electrical fails on port buffers as on A0 and on the fanout of four driver pins, whose report
+lists these rows:
 
 .. code-block:: text
 
