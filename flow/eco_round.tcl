@@ -2,7 +2,7 @@
 # Repairs change as few cells and wires as they can: sizing comes first and buffering is capped;
 # cells that no repair touched are locked while the new and resized cells are legalized, so that
 # only those move; only the wires of nets on a new, resized or moved cell are destroyed, and only
-# those nets are routed again, incrementally. Antenna repair and detailed routing then repeat until
+# those nets are routed again, incrementally. A clock net keeps its wire unless the round edits it. Antenna repair and detailed routing then repeat until
 # no antenna violation is left, at most three times.
 
 # clock pins above this slew at the slow corner get a clock buffer (sign-off: 150 ps at typical)
@@ -47,12 +47,34 @@ proc legalize_changed {before} {
   }
 }
 
-proc destroy_touched_wires {changed} {
+# clock nets on a changed cell whose pin kept its place and shape, as a register resized in place does
+proc kept_clock_nets {changed before} {
+  set kept [dict create]
+  set edited [dict create]
+  foreach inst $changed {
+    set old [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : ""}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set same 0
+      if {$old ne "" && [lrange $old 1 end] eq "[$inst getLocation] [$inst getOrient]"} {
+        set pin [[[ord::get_db] findMaster [lindex $old 0]] findMTerm [[$iterm getMTerm] getName]]
+        set box [[$iterm getMTerm] getBBox]
+        set same [expr {$pin ne "NULL" && [lmap side {xMin yMin xMax yMax} {[$box $side]}] eq \
+          [lmap side {xMin yMin xMax yMax} {[[$pin getBBox] $side]}]}]
+      }
+      dict set [expr {$same ? "kept" : "edited"}] [$net getName] $net
+    }
+  }
+  return [dict filter $kept script {name net} {expr {![dict exists $edited $name]}}]
+}
+
+proc destroy_touched_wires {changed kept} {
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $kept [$net getName]]} continue
       dict set touched [$net getName] $net
     }
   }
@@ -409,6 +431,18 @@ proc eco_round {out mode} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+
+  # The incremental global route destroys the wires of every net on a cell that is swapped while it
+  # runs, the clock net of a register resized in place too. The clock wires are therefore held apart
+  # until it ends, and only the clock nets that the round edits lose theirs.
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      lappend held [$net getName] $wire
+    }
+  }
   foreach {inst master} $sized {
     $inst swapMaster $master
   }
@@ -444,11 +478,19 @@ proc eco_round {out mode} {
   # Most nets lose their wires before this point: insert_buffer drops the wire of the net that it
   # splits, and repair_timing drops those of every net that the incremental global route marked.
   # The nets without wires are therefore counted against the routed set from before the repairs.
-  set touched [destroy_touched_wires $changed]
+  set kept [kept_clock_nets $changed $before]
+  set touched [destroy_touched_wires $changed $kept]
+  set edited 0
+  foreach {name wire} $held {
+    if {$name in $touched} {
+      odb::dbWire_destroy $wire
+      incr edited
+    }
+  }
   set unrouted {}
   foreach name $routed {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || ([$net getWire] eq "NULL" && ![dict exists $held $name])} {
       lappend unrouted $name
     }
   }
@@ -462,13 +504,25 @@ proc eco_round {out mode} {
   foreach name $elsewhere {
     puts $record "  unrouted without a changed cell: $name"
   }
+  foreach {name wire} $held {
+    set net [[ord::get_db_block] findNet $name]
+    if {$name in $touched} continue
+    if {$net ne "NULL"} {
+      $wire attach $net
+    } else {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $record "clock nets routed again: $edited, of [expr {[llength $held] / 2}]"
   set cut [destroy_sram_edge_wires]
   puts $record "SRAM pin wires cut on the macro edge, destroyed: [llength $cut] [join $cut]"
   global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc.rpt
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin 10
+    # the diodes' incremental global route would otherwise mark the guides congested again, and the
+    # detailed router refuses them (DRT-0352), as the round's own global route allows congestion
+    repair_antennas -ratio_margin 10 -allow_congestion
     detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $out/drc_antenna_$rounds.rpt
     incr rounds
   }
