@@ -1,10 +1,10 @@
-Release 1.1, run 2: the corrected gated tree (in progress)
-=========================================================
+Release 1.1, run 2: the corrected gated tree
+============================================
 
 Run 2 takes run 1's placed database (RTL of commit 4857afc) through the clock tree of commit 58186cf
 (the tree trial of runs/rel11_run1.rst, 4 threads, stamped for the next stage) and then ``make
 final THREADS=6`` with the flow of commit 621f937, which adds the routed ECO's fix for SRAM pin
-wires cut on the macro edge. This record holds the stages that had ended when it was written.
+wires cut on the macro edge. This record holds the stages that ended.
 
 .. image:: pictures/groute_rel11_run2_congestion.png
    :width: 300
@@ -40,6 +40,6 @@ wires cut on the macro edge. This record holds the stages that had ended when it
 
 The better tree gives 0.31 ns more setup than run 1 after repair, with the hold misses of run 1's
 late subtrees gone. The S1 write gap (gap 3) still carries 112% of its adjusted Metal2 tracks.
-The first detailed route took 1.5 hours at 6 threads and ended with no router violation; the
-antenna rounds, the routed ECO, the final database and its sign-off had not ended when this record
-was written.
+The first detailed route took 1.5 hours at 6 threads and ended with no router violation. The
+machine stopped the run during the route stage's antenna rounds, so run 2 has no routed database.
+Run 3 (runs/rel11_run3.rst) builds the same flow from a clean checkout instead.
