@@ -263,6 +263,16 @@ buffers and ties.
      - not run
      - not measured
      - 45,279 synthesized
+   * - `unit_sides`_, global route after repair
+     - trial placement: S1 gaps kept empty and the filter's working-store port registers held at the
+       wide gap (off by default)
+     - -1.659
+     - -34.42
+     - -0.035
+     - 0 gcells after the last incremental route, 46 after the first route
+     - not run
+     - not measured
+     - 45,279 synthesized
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -279,6 +289,7 @@ buffers and ties.
 .. _route_run7: route_run7.rst
 .. _rel11_run1: rel11_run1.rst
 .. _rel11_run2: rel11_run2.rst
+.. _unit_sides: unit_sides.rst
 
 Records
 -------
@@ -329,3 +340,6 @@ Records
   subtrees of its tree and the tree that corrects them, and the routed ECO's stop.
 - `rel11_run2 <rel11_run2.rst>`_: release 1.1 with the corrected gated tree, through global
   routing (in progress).
+- `unit_sides <unit_sides.rst>`_: why the units lie on both sides of S1, the notch blockage behind
+  run 4's region divergence, and placement trials with regions and empty gaps, one of them through
+  the tree and the global route.
