@@ -10,7 +10,7 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route eco eco-size final gds signoff clock-report signoff-early check-floorplan picture FORCE
+.PHONY: synth floorplan place cts groute route eco eco-size eco-fix final gds signoff clock-report signoff-early check-floorplan picture FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -21,6 +21,7 @@ groute: $(BUILD)/groute/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 eco-size: $(BUILD)/eco_size/$(TOP).odb
+eco-fix: $(BUILD)/eco_fix/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -88,9 +89,16 @@ $(BUILD)/eco_size/$(TOP).odb: $(BUILD)/eco_size/stamp $(BUILD)/eco/$(TOP).odb
 	STAGE=eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 || (tail -5 $(BUILD)/eco/extract.log; exit 1)
 	$(OPENROAD) flow/eco_size.tcl > $(BUILD)/eco_size/eco_size.log 2>&1 || (tail -5 $(BUILD)/eco_size/eco_size.log; exit 1)
 
-# routed ECO rounds before the final database: 2 (eco, then eco_size) or 1 (eco)
-ECO_ROUNDS ?= 2
-LAST_ECO := $(if $(filter 2,$(ECO_ROUNDS)),eco_size,eco)
+$(BUILD)/eco_fix/stamp: FORCE $(BUILD)/eco_size/$(TOP).odb
+	@$(STAMP) $@ flow/eco_fix.tcl flow/eco_round.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl $(COMMON) constraints/conceal_deblock.sdc $(BUILD)/eco_size/$(TOP).odb
+$(BUILD)/eco_fix/$(TOP).odb: $(BUILD)/eco_fix/stamp $(BUILD)/eco_size/$(TOP).odb
+	STAGE=eco_size $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_size/extract.log 2>&1 || (tail -5 $(BUILD)/eco_size/extract.log; exit 1)
+	$(OPENROAD) flow/eco_fix.tcl > $(BUILD)/eco_fix/eco_fix.log 2>&1 || (tail -5 $(BUILD)/eco_fix/eco_fix.log; exit 1)
+
+# routed ECO stages before the final database: 3 (eco, eco_size, then eco_fix when anything is left),
+# 2 (eco, then eco_size) or 1 (eco)
+ECO_ROUNDS ?= 3
+LAST_ECO := $(word $(ECO_ROUNDS),eco eco_size eco_fix)
 $(BUILD)/final/stamp: FORCE $(BUILD)/$(LAST_ECO)/$(TOP).odb
 	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/$(LAST_ECO)/$(TOP).odb
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/$(LAST_ECO)/$(TOP).odb
