@@ -67,11 +67,8 @@ set grid(sram_m5_offset) 4.0
 set place(density) 0.60
 set place(routability) 1
 set place(timing_driven) [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
-# instance-name pattern {{x0 y0 x1 y1} ...} in um: global placement keeps the matching cells inside
-# the boxes
+# unit {x0 y0 x1 y1} in um: the unit's cells stay inside the box
 set place(regions) [expr {[info exists ::env(PLACE_REGIONS)] ? $::env(PLACE_REGIONS) : {}}]
-# 1: global placement leaves the gaps of the inner macro rows empty
-set place(gap_keepout) [expr {[info exists ::env(PLACE_GAP_KEEPOUT)] ? $::env(PLACE_GAP_KEEPOUT) : 0}]
 set place(repair_tns) 100
 set place(layer_adjust) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

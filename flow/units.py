@@ -5,9 +5,11 @@ that synthesis named anew takes the unit of the named cells nearest to it, by ne
 pins: breadth-first from every named cell at once, each gate taking the majority unit among its
 neighbours one step nearer. Gates that reach no named cell stay without a unit (None).
 
-Used by flow/unit_picture.py for the placement pictures.
+Used by flow/unit_picture.py for the placement pictures and by flow/gplace.tcl, through
+``python3 flow/units.py UNITS_TXT OUT``, which writes one 'instance unit' line per cell.
 """
 import collections
+import sys
 
 
 def read(path):
@@ -59,3 +61,10 @@ def label(cells, nets):
         frontier = sorted(votes)
     return unit
 
+
+if __name__ == "__main__":
+    cells, _, nets, _ = read(sys.argv[1])
+    unit = label(cells, nets)
+    with open(sys.argv[2], "w") as out:
+        for name in sorted(cells):
+            out.write("%s %s\n" % (name, unit[name] or "-"))

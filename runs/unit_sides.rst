@@ -91,7 +91,9 @@ onto it, and the top level places none of its own cells inside any region box.
 Change
 ------
 
-``flow/gplace.tcl`` now builds each region from the cells whose instance names match a pattern,
+The trial flow is commit 90c57b2. It was taken out of the flow again before run 3's final stages,
+because the release's stages are stamped by the content of the flow settings, and a change that
+nothing uses would have rebuilt them from synthesis. In the trial flow, ``flow/gplace.tcl`` builds each region from the cells whose instance names match a pattern,
 from one or more boxes. The notch blockage's density limit is opened while global placement runs,
 and the regions are removed before the stage writes its database, so legalization and the clock and
 repair buffers of later stages see no fence. With ``place(gap_keepout)``, the standard-cell rows
@@ -259,7 +261,7 @@ emptied the gaps and cut the nets across S1 from 1,030 to 842, but it was not ta
 or the global route on its own. Holding whole units to one side of S1 added nets across it in every
 form tried, because each of these units works on memories on both sides.
 
-A trial is repeated with the environment, for example
+A trial is repeated with the flow of commit 90c57b2 and the environment, for example
 ``PLACE_GAP_KEEPOUT=1 PLACE_REGIONS='u_filter_sequencer.ws_f_* {{804.56 158.31 911.52 545.66}}'``.
 The stage stamps do not see the environment, so the ``gplace`` to ``place`` stage folders must be
 removed first.
