@@ -183,8 +183,8 @@ Whether each covering test or run has passed is recorded in the runs table in ru
    * - C1
      - A gate enable that drops a term of the old load condition leaves the group with a stale value. Sign-off proves the netlist against the gated RTL, not against 1.0, and the locked bench sees the miss only if a run reaches that condition and the value reaches an output. Coverage no longer counts the load conditions, which moved from branches into enable expressions.
      - serious
-     - Open. Each unit was run against its 1.0 version on random inputs with resets (12 seeds of 300,000 cycles for temporal concealment, 300,000 cycles at 2 to 4 lanes for the filter units, no output differed, and a deliberately wrong enable was found within about 1,000 cycles), but that comparison is not in the repository. A register-by-register proof of 1.1 against 1.0, with each gate taken as a load enable, is the test that would close it.
-     - the 12 bench runs and sign-off's mutants check (survivors listed in the release record); the proof is not written
+     - Closed by a proof. With ``scan_en`` at 0 and each gate taken as a load enable, every changed unit of 1.1 gives the outputs of its 1.0 version in every cycle after reset (``equiv_induct`` on registers paired by name, and a reset check for the first cycles). A gate enable with one term dropped fails it. Scan capture, the gate cell itself and differences that show only through an unknown value are outside it.
+     - ``make gating-proof`` (runs/gating_proof.rst: 7 of 7 units proved), with the 12 bench runs and sign-off's mutants check
    * - C2
      - The select-slack screen timed 5,443 hold-multiplexer selects, not every enable. Synchronous clears now join the gate enable, and the largest groups (156 to 310 bits) need more than 0.8 ns of subtree, which leaves about 6.1 to 6.3 ns.
      - serious

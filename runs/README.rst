@@ -340,6 +340,8 @@ Records
   subtrees of its tree and the tree that corrects them, and the routed ECO's stop.
 - `rel11_run2 <rel11_run2.rst>`_: release 1.1 with the corrected gated tree, through global
   routing (in progress).
+- `gating_proof <gating_proof.rst>`_: the seven gated units of release 1.1 proved against release
+  1.0 with every gate taken as a load enable, and the proof failing on a dropped enable term.
 - `unit_sides <unit_sides.rst>`_: why the units lie on both sides of S1, the notch blockage behind
   run 4's region divergence, and placement trials with regions and empty gaps, one of them through
   the tree and the global route.
