@@ -102,3 +102,13 @@ reason = "bits 63:40 of the side beat are reserved and ignored"
 what = "unread_input"
 names = ["fs_rresp[0]", "fs_bresp[0]"]
 reason = "only bit 1 of a response is read, since SLVERR and DECERR both set it and OKAY and EXOKAY both clear it"
+
+# release 1.1: 20% below release 1.0's 142.0 mW over the whole workload run, and no more standard-cell
+# area than release 1.0's
+[[goal]]
+figure = "power_mw"
+max = 113.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1794880

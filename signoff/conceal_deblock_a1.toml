@@ -131,3 +131,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# release 1.1: as A0
+[[goal]]
+figure = "power_mw"
+max = 113.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1794880

@@ -5,3 +5,8 @@ include = "signoff/conceal_deblock.toml"
 [power]
 from_ns = 3099.0
 to_ns = 135322.0
+
+# release 1.1: 25% below release 1.0's 147.8 mW over the same window
+[[goal]]
+figure = "power_mw"
+max = 110.85
