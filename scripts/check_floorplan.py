@@ -149,8 +149,10 @@ check(all("-signal Metal2-Metal5" in line for line in flow_text.splitlines() if 
 
 
 # scan chains
+# the depth bound only stops a loop: after the routed ECO's clock-pin buffers, release 1.1's run 3
+# clocks its spare flops through 22 buffers
 def clock_root(net, depth=0):
-    if net is None or depth > 20:
+    if net is None or depth > 100:
         return ""
     for bterm in net.getBTerms():
         return bterm.getName()
