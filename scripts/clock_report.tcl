@@ -29,9 +29,11 @@ foreach port {clk ring_clk} {
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      # antenna diodes add capacitance but no fanout, as sign-off counts them
+      if {$master eq "sg13g2_antennanp"} continue
+      incr loads
       if {[string match {sg13g2_buf_*} $master]} {
         set output [[$inst findITerm X] getNet]
       } elseif {$master eq "sg13g2_slgcp_1"} {
