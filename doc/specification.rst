@@ -1135,8 +1135,10 @@ capacitance again.
 
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
-because the decap cells break the kit's rule M1.b. The last timing misses are repaired in one
-scripted ECO round on the routed database, or two with ``make ECO_ROUNDS=2``, each against parasitics extracted from the routes with
+because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
+scripted ECO rounds on the routed database, and in a third when the second leaves an electrical
+violation, a clock pin over 150 ps at the slow corner or a timing miss (``make ECO_ROUNDS=1`` or
+``2`` stops earlier), each against parasitics extracted from the routes with
 the kit's OpenRCX rules and the via resistances of the technology LEF. The rules hold one nominal
 model, and sign-off times the slow corner with maximum and the fast corner with minimum RC, taken as
 the nominal capacitance times 1.12 and 0.88, so the extraction's capacitance is scaled by those
@@ -1150,7 +1152,9 @@ the long wire that feeds it is routed again with a delay that only the next extr
 run 5 the second round's choice moved a macro clock 0.38 ns earlier than it was judged to, and no
 later round timed it). Each round then gives every register whose clock pin's slew is over 150 ps at
 the slow corner (sign-off's limit at the typical corner, which the slow corner's slew never falls
-under) a ``sg13g2_buf_4`` beside it, fed from its own clock net. Slew, capacitance and
+under) a ``sg13g2_buf_4`` at the middle of the slow pins of its clock net. The third round gives
+each group of slow pins within 20 um of each other (at most 8) a buffer of its own, because on
+release 1.1's run 3 a buffer placed for pins 300 um apart left its own pins as slow. Slew, capacitance and
 fanout are then repaired from the extracted timing, with fanout counted as sign-off counts it,
 antenna diodes aside. Each driver of a net over a limit takes the
 smallest equivalent cell that clears the net without a new miss on its inputs, and where none does,
@@ -1160,8 +1164,10 @@ net on its own wire estimate, under which every net that run 4's extraction show
 was within it. The round then resizes and adds buffers, at most 1% of the instances, for setup and
 hold. Cells that no repair touched are locked
 while the new and resized cells are legalized, and only the wires of nets on a changed cell are
-destroyed and routed again. Antenna repair and detailed routing then repeat until no violation is
-left, at most three times. The second round repairs setup by sizing alone.
+destroyed and routed again. A clock net keeps its wire unless a cell on it is new or moved, or its
+clock pin changed shape (runs/eco_clock_wires.rst). Antenna repair and detailed routing then repeat
+until no violation is left, at most three times, with congested guides allowed as in the round's
+own global route. The second and third rounds repair setup by sizing alone.
 
 Scan
 ----
@@ -1264,3 +1270,5 @@ The design review table (Design review) gives the failing case behind each chang
      - in release 1.0, 9,356 flops loaded through hold multiplexers and their clock pins toggled in every cycle; on its final database the clock network and the flops drew 78% of the workload run's 142.0 mW (clock 53.9 mW, sequential 57.1 mW)
    * - groups that load in most cycles, or whose 1.0 select path had under 1 ns of slack, stay enable flops
      - a gate there saves no clock power, and a gate's enable has about 0.9 ns less of the cycle than a hold-multiplexer select
+   * - the routed ECO keeps the wires of clock nets that it does not edit, and a third round runs when the second leaves a violation or a slow clock pin
+     - a resized register cost its whole leaf net a new route, and on release 1.1's run 3 the second round's antenna diodes and detours left a register output at 381 fF and four clock pins over 150 ps at sign-off

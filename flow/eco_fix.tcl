@@ -16,7 +16,7 @@ puts [format "routed setup %.3f ns, hold %.3f ns" [expr {$setup * 1e9}] [expr {$
 # clock pins over the slew budget, in local groups
 # The rounds' own repair gives each clock net one buffer at the middle of its slow pins. Where those
 # pins lie far apart, as beside the S1 gaps on run 3, the buffer's net was as slow as the one it
-# split (u_temporal_conceal.ctx_top_vec[91] at 0.228 ns behind a buffer 160 um away, and sign-off
+# split (u_temporal_conceal.ctx_top_vec[91] at 0.228 ns behind a buffer 140 um away, and sign-off
 # found 4 clock pins over 150 ps at typical). Here each group of slow pins within 20 um of its first
 # pin, at most 8, gets a buffer of its own beside it.
 set eco(clock_pin_reach) 20.0

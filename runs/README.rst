@@ -263,6 +263,24 @@ buffers and ties.
      - not run
      - not measured
      - 45,279 synthesized
+   * - `rel11_run3`_, global route after repair
+     - release 1.1 from a clean checkout of e6c8733, corrected gated tree at 8 threads
+     - -0.546
+     - -11.53
+     - -0.042
+     - 0 gcells after the last incremental route
+     - not run
+     - not measured
+     - 45,279 synthesized
+   * - `rel11_run3`_, final database
+     - three routed ECO rounds (e30b7e6, 2ec50d1), A0 sign-off
+     - +0.272
+     - 0
+     - +0.014
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,756,230 um2 of cells, 6.69 m of wire
+     - 45,279 synthesized
    * - `unit_sides`_, global route after repair
      - trial placement: S1 gaps kept empty and the filter's working-store port registers held at the
        wide gap (off by default)
@@ -289,6 +307,7 @@ buffers and ties.
 .. _route_run7: route_run7.rst
 .. _rel11_run1: rel11_run1.rst
 .. _rel11_run2: rel11_run2.rst
+.. _rel11_run3: rel11_run3.rst
 .. _unit_sides: unit_sides.rst
 
 Records
@@ -339,7 +358,11 @@ Records
 - `rel11_run1 <rel11_run1.rst>`_: release 1.1's gated RTL through detailed routing, the late gated
   subtrees of its tree and the tree that corrects them, and the routed ECO's stop.
 - `rel11_run2 <rel11_run2.rst>`_: release 1.1 with the corrected gated tree, through global
-  routing (in progress).
+  routing, stopped in detailed routing.
+- `rel11_run3 <rel11_run3.rst>`_: release 1.1 to final databases of A0 and A1, the routed ECO's
+  stops and the third round, sign-off of both revisions and the clock budget missed after the ECO.
+- `eco_clock_wires <eco_clock_wires.rst>`_: the routed ECO keeps the wires of clock nets that it
+  does not edit, tried on run 1's routed database.
 - `gating_proof <gating_proof.rst>`_: the seven gated units of release 1.1 proved against release
   1.0 with every gate taken as a load enable, and the proof failing on a dropped enable term.
 - `unit_sides <unit_sides.rst>`_: why the units lie on both sides of S1, the notch blockage behind

@@ -56,6 +56,8 @@ The detailed route ended with ``Number of violations = 0`` in its third guide-ti
      - 0
 
 Slack is the flow's own timing on each round's extraction (``timing.txt``), not sign-off's. The
-kept round ends 17 ps worse in setup and 2 ps better in hold. Run 1's routed database starts from a worse tree than the release's (setup -0.207 ns
-before the rounds), so neither column closes setup here. Sign-off has not been run on the trial's
-databases, and the kept round has not yet run inside ``make signoff``.
+kept round ends 17 ps worse in setup and 2 ps better in hold. Run 1's routed database starts from
+a worse tree (setup -0.207 ns before the rounds), so neither column closes setup here. Sign-off was
+not run on the trial's databases. Run 3 of release 1.1 then ran the kept round in its build, where
+its three rounds routed 97, 37 and 32 clock nets again and sign-off passed on the final database
+(runs/rel11_run3.rst).

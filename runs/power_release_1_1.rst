@@ -54,7 +54,7 @@ at most 110.9 mW (25% below 147.8 mW) over the first picture.
 Release 1.1
 -----------
 
-Release 1.1 has no final database yet. Its power was measured on run 1's routed database
+Its power was first measured on run 1's routed database
 (runs/rel11_run1.rst, RTL of commit 4857afc, detailed routing clean, before the routed ECO), with
 ``-D final=build/route``, the same two commands, from commit d086723. The routed ECO adds
 hold buffers and resizes cells, which changes little of this, but the figure of the final database
@@ -119,3 +119,67 @@ the check, and glitch power is left out, as for release 1.0.
 
 The standard-cell area of the same routed database is 1,744,742 um2 (sign-off's placement check),
 against release 1.0's 1,794,881 um2.
+
+Final database of run 3
+-----------------------
+
+Run 3 (runs/rel11_run3.rst) built the first final database of release 1.1. The whole run is the
+power check of its A0 sign-off (commit 2ec50d1), and the first picture is
+``signoff run signoff/conceal_deblock_received.toml --only power,goals`` with ``-D final=`` run 3's
+final folder (commit 016d650). A1's sign-off gives 97.13 mW over the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - whole run
+     - change from 1.0
+     - first picture
+     - change from 1.0
+   * - ``power_mw``
+     - 97.14
+     - -31.6%
+     - 102.76
+     - -30.5%
+   * - ``clock_power_mw``
+     - 36.39
+     - -32.5%
+     - 36.89
+     - -31.5%
+   * - ``sequential_power_mw``
+     - 31.78
+     - -44.3%
+     - 33.95
+     - -43.0%
+   * - ``combinational_power_mw``
+     - 11.88
+     - -15.0%
+     - 13.45
+     - -15.4%
+   * - ``macro_power_mw``
+     - 17.09
+     - 0.0%
+     - 18.47
+     - 0.0%
+   * - ``internal_power_mw``
+     - 71.06
+     - -35.3%
+     - 75.15
+     - -34.1%
+   * - ``switching_power_mw``
+     - 26.06
+     - -18.7%
+     - 27.58
+     - -18.1%
+   * - ``leakage_power_mw``
+     - 0.03
+     -
+     - 0.03
+     -
+
+Both targets are met on the final database, and both goals of the sign-off configurations pass
+(``power_mw`` at most 113.6 mW over the whole run, at most 110.85 mW over the first picture). The
+clock network draws 4.6 mW more than on run 1's routed database: run 3's tree is the corrected one
+of commit 58186cf, with more and stronger buffers toward the gated subtrees, and the routed ECO
+added 214 clock-pin buffers in its three rounds (55, 32 and 127). The standard-cell area is 1,756,230 um2
+(``cell_area_um2``), 2.2% below release 1.0's.
