@@ -183,3 +183,27 @@ clock network draws 4.6 mW more than on run 1's routed database: run 3's tree is
 of commit 58186cf, with more and stronger buffers toward the gated subtrees, and the routed ECO
 added 214 clock-pin buffers in its three rounds (55, 32 and 127). The standard-cell area is 1,756,230 um2
 (``cell_area_um2``), 2.2% below release 1.0's.
+
+Revision A1 over the first picture
+----------------------------------
+
+``signoff/conceal_deblock_a1_received.toml`` sets the same window on the A1 configuration. It was
+run as ``signoff run signoff/conceal_deblock_a1_received.toml --only power,goals -j 2`` with
+``-D a1=`` and ``-D final=`` run 3's folders:
+
+::
+
+   PASS  power        4 of 4 items passed, 186 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 3099 to 135322 ns of the run's 313195
+   ERROR goals        2 of 9 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+   figures: power_mw=102.76
+
+A1 draws 102.76 mW over the first picture (clock 36.89, sequential 33.95, combinational 13.46,
+macro 18.47, internal 75.15, switching 27.58, leakage 0.03 mW), as A0 does to the hundredth of a
+milliwatt: the respin changes the metal of a few nets and leaves the activity of the workload run
+as it was. The two ``power_mw`` goals (113.6 mW from the A1 configuration, 110.85 mW for the window)
+passed. The other seven goals of the A1 configuration (cell counts of the respin, area, cycles a
+macroblock) end in an error here because a power-only run measures none of them; they are judged by
+A1's full sign-off.
