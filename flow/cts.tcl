@@ -911,7 +911,7 @@ proc retap_registers {rounds} {
       set best_miss [expr {abs($offset) - 0.1}]
       foreach {buffer time tap_point} [dict get $tables $gate] {
         set length [distance $tap_point $point]
-        if {$length > 150 || [dict exists $used $buffer] || [llength [[[$buffer findITerm X] getNet] getITerms]] > 8} continue
+        if {$length > 300 || [dict exists $used $buffer] || [llength [[[$buffer findITerm X] getNet] getITerms]] > 8} continue
         set miss [expr {abs($time + [wire_delay $length] - $mean)}]
         if {$miss < $best_miss && ![detour $tap_point $point]} {
           set best $buffer
@@ -1130,50 +1130,6 @@ estimate_parasitics -placement
 # The delay stages were placed on their gates, so legalization moves them a little.
 retap_gates 2
 retap_registers 2
-
-# clock pins over 0.13 ns at the slow corner on the placement estimate, in local groups of at most
-# eight within 40 um, each behind a buffer of its own, so that routing leaves them under 0.15 ns
-proc slew_repair {limit reach} {
-  set groups {}
-  set worst 0.0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $limit} continue
-    set worst [expr {max($worst, $slew)}]
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [[$iterm getNet] getName]
-    lassign [[$iterm getInst] getLocation] x y
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] group_net group_x group_y pins
-      if {$group_net eq $net && [llength $pins] < 8 && abs($x - $group_x) + abs($y - $group_y) <= [um $reach]} {
-        lset groups $i 3 [concat $pins [list $pin]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $net $x $y [list $pin]]
-    }
-  }
-  foreach group $groups {
-    lassign $group name x y pins
-    set px 0.0
-    set py 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] ix iy
-      set px [expr {$px + $ix / [llength $pins]}]
-      set py [expr {$py + $iy / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {round($px)}]] [ord::dbu_to_microns [expr {round($py)}]]] \
-      -buffer_name clkbuf_slew -net_name clknet_slew
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  }
-  puts [format "clock pin slew: worst %.3f ns, %d groups buffered" $worst [llength $groups]]
-  estimate_parasitics -placement
-}
-slew_repair 0.13 40
 set register_mean [register_mean]
 balance_srams 4
 tee -file $out/tree.txt {report_clock_skew}
