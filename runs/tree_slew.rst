@@ -46,7 +46,22 @@ The flow of commit c84725b, taken out again in the next commit, changes the tree
 It ran with ``THREADS=4`` in a build folder holding copies of run 3's stage folders up to detailed
 placement, whose placement database is the same file as that of run 4 (the clean run of release
 1.1), and went on through global and detailed routing, the three routed ECO rounds and the final
-database with the flow of commit 2d98070. No sign-off run was made on it.
+database with the flow of commit 2d98070. Sign-off ran only its timing and electrical checks on the
+trial's final database (``signoff run signoff/conceal_deblock.toml --only
+parasitics,slack,clocks,electrical -j 4``); no GDS, DRC, LVS or other check was run on it:
+
+::
+
+   FAIL  electrical   17 of 19 items passed, 193 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_filter_sequencer.ws_f_wr_addr[17]$_DFF_P_/Q 300.5 fF (at most 300)
+   PASS  parasitics   3 of 3 items passed, 195 s
+   PASS  slack        39 of 39 items passed, 196 s
+   PASS  clocks       16 of 16 items passed, 364 s
+   figures: period_ns=8.23 setup_slack_ns=0.37753 hold_slack_ns=0.056945
+
+Setup (+0.378 ns) and hold (+0.057 ns) are met at every corner with the trial's tree, and sign-off's
+clock checks pass. One working-store port register drives 0.5 fF over the capacitance limit, which
+the routed ECO's electrical repair, reading the flow's own extraction, did not see.
 
 .. image:: pictures/tree_slew_final.png
    :width: 360
