@@ -207,3 +207,67 @@ as it was. The two ``power_mw`` goals (113.6 mW from the A1 configuration, 110.8
 passed. The other seven goals of the A1 configuration (cell counts of the respin, area, cycles a
 macroblock) end in an error here because a power-only run measures none of them; they are judged by
 A1's full sign-off.
+
+Release 1.1, run 4
+------------------
+
+Run 4 (runs/rel11_run4.rst) is the clean ``make signoff`` of commit 2d98070 on which release 1.1 is
+named. The whole run is the power check of its ``signoff run --release`` (A0 and A1); the first
+picture is ``signoff run signoff/conceal_deblock_received.toml --only power,goals -j 2`` and the A1
+one with ``signoff/conceal_deblock_a1_received.toml``, each with ``-D`` run 4's folders, at commit
+bd833c3. As on run 3, the goals check of these power-only runs passed both ``power_mw`` goals and
+ended in an error on the goals that such a run does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - whole run
+     - change from 1.0
+     - first picture
+     - change from 1.0
+   * - ``power_mw``
+     - 95.75 (A1 95.74)
+     - -32.6%
+     - 101.36 (A1 101.36)
+     - -31.4%
+   * - ``clock_power_mw``
+     - 35.02
+     - -35.0%
+     - 35.52
+     - -34.1%
+   * - ``sequential_power_mw``
+     - 31.80
+     - -44.3%
+     - 33.97
+     - -43.0%
+   * - ``combinational_power_mw``
+     - 11.84
+     - -15.2%
+     - 13.40
+     - -15.7%
+   * - ``macro_power_mw``
+     - 17.09
+     - 0.0%
+     - 18.47
+     - 0.0%
+   * - ``internal_power_mw``
+     - 70.53
+     - -35.8%
+     - 74.62
+     - -34.6%
+   * - ``switching_power_mw``
+     - 25.19
+     - -21.5%
+     - 26.71
+     - -20.7%
+   * - ``leakage_power_mw``
+     - 0.03
+     -
+     - 0.03
+     -
+
+The clock network draws 1.4 mW less than on run 3: the routed ECO of run 4 added 126 clock-pin
+buffers (34, 20 and 72) against run 3's 214. The standard-cell area is 1,754,995 um2
+(``cell_area_um2``), 2.2% below release 1.0's. Both targets of release 1.1 are met on the databases
+of the release.
