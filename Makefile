@@ -121,7 +121,7 @@ signoff: gds a1-eco a1-synth
 	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock.log 2>&1 || status=1; \
 	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock_a1 \
 	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock_a1.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff/conceal_deblock.log $(BUILD)/signoff/conceal_deblock_a1.log; \
+	tail -n 3 $(BUILD)/signoff/conceal_deblock.log $(BUILD)/signoff/conceal_deblock_a1.log; \
 	python3 scripts/scan_shift.py --odb $(BUILD)/final/$(TOP).odb --out $(BUILD)/scan_shift_final --threads $(THREADS) || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final/$(TOP).odb || status=1; \
 	STAGE=final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || status=1; \
