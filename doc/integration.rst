@@ -12,30 +12,35 @@ gave SIGNOFF PASS for A0 (``conceal_deblock``) and A1 (``conceal_deblock_a1``), 
 release table gives. The clock budget of the specification is not met on that database (see the
 README). Each measured figure below names the run that gave it; every figure here is from run 6.
 
-Release 1.1, with its clock gating, has the same pins, outline, SRAMs, timing budgets and scan
-ports. It is not named yet (see the README), and its figures come from run 3 of release 1.1
-(runs/rel11_run3.rst), whose views ``make views`` and ``make views-a1`` wrote from its final
+Release 1.1 (commit bd833c3), with its clock gating, has the same pins, outline, SRAMs, timing
+budgets and scan ports. It is signed off on run 4 of release 1.1 (runs/rel11_run4.rst):
+``signoff run --release`` on the final databases of one clean ``make signoff`` gave SIGNOFF PASS for
+A0 and A1, and the clock budget of the specification is not met on them (see the README). Its
+figures come from run 4, whose views ``make views`` and ``make views-a1`` wrote from its final
 databases, one corner to a session:
 
-.. list-table:: release 1.1, run 3
+.. list-table:: release 1.1, run 4
    :header-rows: 1
 
    * - figure
      - value
    * - ``clk`` insertion, earliest to latest clock pin, slow / typical / fast
-     - 1.97 to 3.99 ns / 1.29 to 2.49 ns / 0.86 to 1.60 ns
+     - 1.97 to 3.91 ns / 1.28 to 2.50 ns / 0.86 to 1.64 ns
    * - ``ring_clk`` insertion, slow / typical / fast
-     - 0.73 to 1.01 ns / 0.48 to 0.65 ns / 0.33 to 0.43 ns
+     - 0.73 to 1.02 ns / 0.48 to 0.66 ns / 0.32 to 0.44 ns
    * - registers of ``clk`` at the slow corner (clock report, 5% late derate)
-     - mean 3.302 ns, earliest 2.904 ns, latest 4.190 ns
+     - mean 3.332 ns, earliest 2.953 ns, latest 4.168 ns
    * - power on the bench workload, typical corner
-     - 97.14 mW (about 81 mA at 1.2 V)
+     - 95.75 mW (about 80 mA at 1.2 V)
    * - static drop, fed at every TopMetal1 pin shape
-     - 1.27 mV (0.11%) on VSS, 1.07 mV (0.09%) on VDD
+     - 1.33 mV (0.11%) on VSS, 1.22 mV (0.10%) on VDD
    * - scan chains
-     - 0 to 7 of 1,574 or 1,575 flops on ``clk``, 8 of 391 flops on ``ring_clk``
+     - eight chains of 1,574 or 1,575 flops on ``clk``, one of 391 flops on ``ring_clk``
    * - spare groups
-     - 371, 7.28% of the standard-cell area; A1 uses 41 spare cells
+     - 371, 7.29% of the standard-cell area; A1 uses 41 spare cells
+
+Release 1.1's run 3 (runs/rel11_run3.rst) gave ``clk`` insertion 1.97 to 3.99 ns at the slow
+corner from the same flow; the views of run 4 replace it.
 
 Outline
 -------

@@ -292,6 +292,35 @@ buffers and ties.
      - not measured
      - 45,279 synthesized
 
+   * - `rel11_run4`_, global route after repair
+     - release 1.1 from a clean checkout of 2d98070, the release's run
+     - -0.686
+     - -4.27
+     - -0.004
+     - 0 gcells after the last incremental route
+     - not run
+     - not measured
+     - 45,279 synthesized
+   * - `rel11_run4`_, final database
+     - three routed ECO rounds, ``make signoff`` of A0 and A1, then ``signoff run --release``
+     - +0.274
+     - 0
+     - +0.042
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,754,995 um2 of cells, 6.68 m of wire
+     - 45,279 synthesized
+   * - `tree_slew`_, final database
+     - trial: clock-pin slew repaired at the tree stage (c84725b, taken out again), from run 3's
+       placement; sign-off's timing and electrical checks only
+     - +0.378
+     - 0
+     - +0.057
+     - router: 0 markers
+     - not run
+     - not measured
+     - 45,279 synthesized
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
@@ -309,6 +338,8 @@ buffers and ties.
 .. _rel11_run2: rel11_run2.rst
 .. _rel11_run3: rel11_run3.rst
 .. _unit_sides: unit_sides.rst
+.. _rel11_run4: rel11_run4.rst
+.. _tree_slew: tree_slew.rst
 
 Records
 -------
@@ -368,3 +399,7 @@ Records
 - `unit_sides <unit_sides.rst>`_: why the units lie on both sides of S1, the notch blockage behind
   run 4's region divergence, and placement trials with regions and empty gaps, one of them through
   the tree and the global route.
+- `rel11_run4 <rel11_run4.rst>`_: one clean ``make signoff`` of commit 2d98070, the record renewed,
+  and ``signoff run --release`` of both revisions; release 1.1 is named on it.
+- `tree_slew <tree_slew.rst>`_: clock-pin slew repaired at the tree stage, so that the routed ECO
+  adds no clock-pin buffer, judged through the ECO rounds and sign-off's timing checks.
