@@ -1,4 +1,6 @@
-THREADS ?= 4
+# A build's databases can depend on the thread count, so release records are made at this one. Two
+# builds side by side at 7 threads each leave a core of the machine's 15 free.
+THREADS ?= 7
 BUILD ?= build
 DESIGN ?= design.json
 export THREADS BUILD

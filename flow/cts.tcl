@@ -34,6 +34,12 @@ proc driver_of {net} {
   return ""
 }
 
+# Instances taken in name order. Arrays keyed by database handles list their keys in an order that
+# follows memory addresses, and the greedy tap choices below depend on the order of their candidates.
+proc by_name {insts} {
+  return [lmap pair [lsort -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {lindex $pair 1}]
+}
+
 # register trunk
 # The tree builder delays the whole register tree by a chain of sg13g2_buf_16 stages to balance it
 # against the clock gates on its macro tree. The gates move onto the register tree below, so the
@@ -578,7 +584,7 @@ proc gated_landings {} {
     set total($gate) [expr {([info exists total($gate)] ? $total($gate) : 0.0) + $time}]
   }
   set landings {}
-  foreach gate [array names count] {
+  foreach gate [by_name [array names count]] {
     dict set landings $gate [list $count($gate) [expr {$total($gate) / $count($gate)}]]
   }
   return [list [expr {[dict get $means slow] * 1e9}] [expr {$ungated_total / max(1, $ungated_count)}] $landings]
@@ -725,7 +731,7 @@ proc balance_subtrees {rounds} {
       }
     }
     set early {}
-    foreach node [array names count] {
+    foreach node [by_name [array names count]] {
       if {$count($node) < 8 || ![string match sg13g2_buf_* [[$node getMaster] getName]]} continue
       if {$latest($node) < $mean && $total($node) / $count($node) < $mean - 0.12} {
         lappend early $node
@@ -803,7 +809,7 @@ proc advance_subtrees {rounds} {
       }
     }
     set late {}
-    foreach node [array names count] {
+    foreach node [by_name [array names count]] {
       if {$count($node) < 64 || ![string match sg13g2_buf_* [[$node getMaster] getName]]} continue
       if {[gate_above [[$node findITerm A] getNet]] ne ""} continue
       if {$earliest($node) > $mean && $total($node) / $count($node) > $mean + 0.12} {

@@ -267,7 +267,7 @@ puts [join $report \n]
 
 set file [open $out/usage.csv w]
 puts $file "layer,x,y,nets,tracks"
-foreach key [array names usage] {
+foreach key [lsort -dictionary [array names usage]] {
   lassign [split $key ,] layer gx gy
   set routing [$tech findLayer $layer]
   if {[$routing getDirection] eq "VERTICAL"} {
@@ -305,7 +305,7 @@ foreach inst [$block getInsts] {
 }
 set file [open $out/cells.csv w]
 puts $file "x,y,area"
-foreach key [array names area] {
+foreach key [lsort -dictionary [array names area]] {
   puts $file "$key,[format %.2f $area($key)]"
 }
 close $file
