@@ -12,7 +12,7 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts groute route eco eco-size eco-fix final gds signoff clock-report signoff-early check-floorplan picture FORCE
+.PHONY: synth floorplan place cts groute route eco eco-size eco-fix final gds signoff clock-report compare-builds signoff-early check-floorplan picture FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -141,8 +141,31 @@ signoff: gds a1-eco a1-synth
 	grep -v '^\[' $(A1_FINAL)/spares.txt; \
 	exit $$status
 
+# two complete builds of one commit, stage by stage: make compare-builds SECOND=<other build folder>
+compare-builds:
+	python3 flow/compare_builds.py $(BUILD) $(SECOND)
+
 clock-report: cts
 	STAGE=cts $(OPENROAD) scripts/clock_report.tcl
+
+# clock arrivals of two stages, register by register, with the estimate against the routed wire
+FROM ?= cts
+TO ?= final
+TRACE_OUT ?= $(BUILD)/clock_trace
+.PHONY: clock-trace
+clock-trace:
+	mkdir -p $(TRACE_OUT)
+	STAGE=$(FROM) TRACE_OUT=$(TRACE_OUT) $(OPENROAD) flow/clock_trace.tcl > $(TRACE_OUT)/$(subst /,_,$(FROM)).log 2>&1
+	STAGE=$(TO) TRACE_OUT=$(TRACE_OUT) $(OPENROAD) flow/clock_trace.tcl > $(TRACE_OUT)/$(subst /,_,$(TO)).log 2>&1
+	python3 flow/clock_trace.py --before $(TRACE_OUT)/$(subst /,_,$(FROM)).trace --after $(TRACE_OUT)/$(subst /,_,$(TO)).trace \
+	  $(if $(wildcard $(BUILD)/$(TO)/$(TOP).slow.spef),--spef $(BUILD)/$(TO)/$(TOP).slow.spef) \
+	  --out $(TRACE_OUT)/$(subst /,_,$(FROM))_$(subst /,_,$(TO)).txt
+
+# SRAM paths at both corners and the clock advance that they allow, on a routed stage
+.PHONY: sram-paths
+sram-paths: STAGE ?= final
+sram-paths:
+	STAGE=$(STAGE) $(OPENROAD) flow/sram_paths.tcl
 
 signoff-early: place
 	signoff run signoff/conceal_deblock.toml --early $(BUILD)/place/placed.odb --out build/signoff_early

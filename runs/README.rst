@@ -403,3 +403,7 @@ Records
   and ``signoff run --release`` of both revisions; release 1.1 is named on it.
 - `tree_slew <tree_slew.rst>`_: clock-pin slew repaired at the tree stage, so that the routed ECO
   adds no clock-pin buffer, judged through the ECO rounds and sign-off's timing checks.
+- `sram_paths <sram_paths.rst>`_: the SRAM paths of run 4's final database, the clock window that
+  they allow for each macro, and the causes of the long input paths.
+- `clock_growth <clock_growth.rst>`_: the clock's growth from the tree stage's estimate to the
+  routed database, traced register by register on the tree trial and on release 1.1's run 4.
