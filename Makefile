@@ -102,10 +102,15 @@ $(BUILD)/eco_fix/$(TOP).odb: $(BUILD)/eco_fix/stamp $(BUILD)/eco_size/$(TOP).odb
 ECO_ROUNDS ?= 3
 LAST_ECO := $(word $(ECO_ROUNDS),eco eco_size eco_fix)
 $(BUILD)/final/stamp: FORCE $(BUILD)/$(LAST_ECO)/$(TOP).odb
-	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/gds.py $(COMMON) $(BUILD)/$(LAST_ECO)/$(TOP).odb
+	@$(STAMP) $@ flow/final.tcl flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/electrical_margin.tcl flow/gds.py $(COMMON) $(BUILD)/$(LAST_ECO)/$(TOP).odb
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp $(BUILD)/$(LAST_ECO)/$(TOP).odb
 	LAST_ECO=$(LAST_ECO) $(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || (tail -5 $(BUILD)/final/final.log; exit 1)
 	STAGE=final $(OPENROAD) flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 || (tail -5 $(BUILD)/final/extract.log; exit 1)
+	# every pin within 95% of its slew and capacitance limits at every corner, after the last antenna
+	# diodes; the check also writes the rounds' clock-pin buffer counts to eco_summary.txt
+	STAGE=final ROUNDS="$(wordlist 1,$(ECO_ROUNDS),eco eco_size eco_fix)" $(OPENROAD) flow/electrical_margin.tcl \
+	  > $(BUILD)/final/electrical_margin.log 2>&1 || (grep -E '^(FAIL|worst)' $(BUILD)/final/electrical_margin.log; exit 1)
+	grep -E '^(PASS|worst)' $(BUILD)/final/electrical_margin.log
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final/$(TOP).def -rd gds_path=$@ -rd top=$(TOP) > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/final/$(TOP).def -rd png=$(BUILD)/final/layout.png

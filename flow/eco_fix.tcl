@@ -63,11 +63,13 @@ proc clock_pin_repair {record} {
 # last round
 # The second round's detailed route and antenna diodes come after its repairs, and on run 3 they
 # left one register output at 381 fF against the 300 fF limit. A third round of the same kind runs
-# only when the routed extraction still shows a violation or a slow clock pin, so a clean database
-# passes unchanged.
-set left [violations]
+# only when the routed extraction still shows a pin over the repair margin, a slow clock pin or a
+# timing miss, so a clean database passes unchanged.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set left [violations $eco(margin)]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach item $left {
-  puts "left by the second round: [lrange $item 0 1]"
+  puts "left by the second round: [lrange $item 0 3]"
 }
 set slow_clock_pins 0
 foreach pin [all_registers -clock_pins] {
@@ -78,8 +80,13 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock pins over [format %.3f $eco(clock_pin_slew)] ns: $slow_clock_pins"
 if {[llength $left] || $slow_clock_pins || $setup < 0 || $hold < 0} {
-  eco_round $out sizing
+  eco_round $out sizing $build/eco_size
 } else {
   puts "nothing left to repair"
+  set record [open $out/round.txt w]
+  puts $record "nothing left to repair"
+  puts $record "clock pin buffers: 0"
+  close $record
+  close [open $out/sram_clock.txt w]
 }
 write_stage eco_fix

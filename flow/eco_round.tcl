@@ -5,6 +5,11 @@
 # those nets are routed again, incrementally. A clock net keeps its wire unless the round edits it. Antenna repair and detailed routing then repeat until
 # no antenna violation is left, at most three times.
 
+# Repair keeps a margin: a pin over this fraction of its own slew or capacitance limit at any corner
+# is repaired, and sizes and buffers aim under it. Sign-off found 300.5 fF on a register output
+# that the tree trial's rounds had passed, after their last route and antenna diodes.
+set eco(margin) 0.9
+
 # clock pins above this slew at the slow corner get a clock buffer (sign-off: 150 ps at typical)
 set eco(clock_pin_slew) 0.15
 set eco(clock_pin_buffer) sg13g2_buf_4
@@ -168,25 +173,66 @@ proc fanout_loads {driver} {
   return [concat $loads [get_ports -quiet -of_objects $net]]
 }
 
-# slew, capacitance and fanout violations as {kind pin limit value}, with fanout counted as
-# sign-off counts it
-proc violations {args} {
-  tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -max_fanout -violators {*}$args]
+# Slew and capacitance are judged at every corner against a fraction of each pin's own limit, and
+# fanout against its limit as sign-off counts it. Items are {kind pin limit value}.
+proc violations {fraction args} {
   set found {}
-  set kind ""
-  foreach line [split $report \n] {
-    regexp {^max (slew|capacitance|fanout)} $line -> kind
-    if {[string match {*(VIOLATED)} $line]} {
-      set item [list $kind {*}[lrange $line 0 2]]
-      if {$kind eq "fanout"} {
-        set count [llength [fanout_loads [pin_named [lindex $item 1]]]]
-        if {$count <= [lindex $item 2]} continue
-        lset item 3 $count
+  foreach corner {slow fast} {
+    tee -quiet -variable report [list report_check_types -max_slew -max_capacitance \
+      -max_count 1000000 -digits 4 -corner $corner {*}$args]
+    set kind ""
+    foreach line [split $report \n] {
+      regexp {^max (slew|capacitance)} $line -> kind
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit value]} {
+        continue
       }
+      if {$limit > 0 && $value > $fraction * $limit} {
+        lappend found [list $kind $pin $limit $value]
+      }
+    }
+  }
+  tee -quiet -variable report [list report_check_types -max_fanout -violators {*}$args]
+  foreach line [split $report \n] {
+    if {[string match {*(VIOLATED)} $line]} {
+      set item [list fanout {*}[lrange $line 0 2]]
+      set count [llength [fanout_loads [pin_named [lindex $item 1]]]]
+      if {$count <= [lindex $item 2]} continue
+      lset item 3 $count
       lappend found $item
     }
   }
   return [lsort -unique $found]
+}
+
+# the point halfway along a net's routed wire, in the order the router wrote it, or none
+proc wire_middle {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set segments {}
+  set total 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      if {[[$shape cget -shape] isVia]} continue
+      set box [[$shape cget -shape] getBox]
+      set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+      lappend segments $length [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr total $length
+    }
+  }
+  set reached 0
+  foreach {length x y} $segments {
+    incr reached $length
+    if {2 * $reached >= $total} {
+      return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  return ""
 }
 
 proc location {pins} {
@@ -224,8 +270,10 @@ proc stronger_cells {inst port} {
   return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
 }
 
-# the smallest size that clears the driver's net without a new violation on its inputs, or none
+# the smallest size that brings the driver's net under the margin without a new pin over it on its
+# inputs, or none
 proc size_driver {driver} {
+  global eco
   set inst [get_cells -of_objects $driver]
   set original [get_name [get_lib_cells -of_objects $inst]]
   set net [get_nets -of_objects $driver]
@@ -233,15 +281,15 @@ proc size_driver {driver} {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     set input [get_nets -quiet -of_objects $pin]
     if {$input ne ""} {
-      lappend inputs $input [violations -net $input]
+      lappend inputs $input [lmap item [violations $eco(margin) -net $input] {lrange $item 0 1}]
     }
   }
   foreach size [stronger_cells $inst [get_property $driver lib_pin_name]] {
     replace_cell $inst $size
-    set clean [expr {[violations -net $net] eq ""}]
+    set clean [expr {[violations $eco(margin) -net $net] eq ""}]
     foreach {input known} $inputs {
-      foreach item [violations -net $input] {
-        if {$item ni $known} {
+      foreach item [violations $eco(margin) -net $input] {
+        if {[lrange $item 0 1] ni $known} {
           set clean 0
         }
       }
@@ -254,14 +302,14 @@ proc size_driver {driver} {
   return ""
 }
 
-# A net that no size clears gets a buffer: beside the driver for its own limit, taking every load;
-# at the cluster of loads over their slew limit, taking those; and for fanout, at the loads farthest
-# from the driver, taking as many as the excess needs. Returns the number of buffers.
+# A net that no size clears gets a buffer: for the driver's own limit, at the farther half of the
+# loads; at the cluster of loads over their slew limit, taking those; and for fanout, at the loads
+# farthest from the driver, taking as many as the excess needs. Returns the number of buffers.
 proc buffer_net {driver items} {
   set net [get_nets -of_objects $driver]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set kinds [lmap item $items {lindex $item 0}]
-  set pins [lmap item $items {pin_named [lindex $item 1]}]
+  set pins [lsort -unique [lmap item $items {pin_named [lindex $item 1]}]]
   set names {-buffer_name eco_buffer -net_name eco_net}
   if {"fanout" in $kinds} {
     set item [lindex $items [lsearch -exact $kinds fanout]]
@@ -285,9 +333,27 @@ proc buffer_net {driver items} {
     }
     return $count
   }
-  # insert_buffer without load pins legalizes the whole design when it places the buffer
+  # A driver over its own margin that no size clears keeps the nearer half of its loads, and a
+  # buffer halfway along the routed wire takes the rest. The nets
+  # over the margin on release 1.1 cross an SRAM strip, where the route detours round the strip's
+  # end, and a buffer placed at the far loads left the whole detour on the driver's net (3.08 ns at
+  # the buffer's input). insert_buffer without load pins legalizes the whole design when it places
+  # the buffer.
   if {[lsearch -exact $pins $driver] >= 0} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [location $driver] {*}$names
+    lassign [location $driver] x y
+    set distances {}
+    foreach load $loads {
+      lassign [location $load] load_x load_y
+      lappend distances [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load]
+    }
+    set loads [lmap pair [lsort -real -decreasing -index 0 $distances] {lindex $pair 1}]
+    set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+    set place [wire_middle [sta::sta_to_db_net $net]]
+    if {$place eq ""} {
+      lassign [location $far] far_x far_y
+      set place [list [expr {($x + $far_x) / 2.0}] [expr {($y + $far_y) / 2.0}]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -location $place {*}$names
   } else {
     insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location [location $pins] {*}$names
   }
@@ -328,9 +394,38 @@ proc clock_pin_repair {record} {
   puts $record "clock pin buffers: $count"
 }
 
+# SRAM clock buffers and the macros that each drives
+proc sram_clock_drivers {} {
+  set drivers [dict create]
+  foreach inst [sram_instances] {
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend drivers [[$iterm getInst] getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# worst setup or hold slack at the pins of these macros
+proc macro_slack {macros} {
+  set worst 1e9
+  foreach inst $macros {
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      foreach property {slack_max slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
 # mode: "buffers" allows a capped number of new buffers for setup and hold, "sizing" only resizes
 # for setup and adds hold buffers
-proc eco_round {out mode} {
+proc eco_round {out mode {previous ""}} {
   global eco libs
   set record [open $out/round.txt w]
   puts $record [format "before: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -340,39 +435,51 @@ proc eco_round {out mode} {
   set count_before [llength [[ord::get_db_block] getInsts]]
 
   # SRAM clock branches
-  # The electrical repair leaves clock nets alone, so the buffer that drives each macro's clock
-  # pins takes the size that leaves the best setup and hold slack at the macro. Sized for slew
-  # alone, run 4's branches clocked u_work1 so early that its enable missed setup by 1.77 ns.
-  # Only the first round sizes them. A new size moves the buffer's pins, so the long wire that
-  # feeds it is routed again, and its delay changes with the new route (0.6 ns on run 5, where the
-  # second round's buf_16 at u_work1 was judged on the old wire at +0.12 ns and signed off at
-  # -0.09 ns on A_ADDR[0]); the second round times the first round's sizes on their own routes.
+  # The tree stage sets each macro's clock buffer, and the electrical repair leaves clock nets
+  # alone. The first round resizes a buffer only where the macro's pins have negative setup or hold
+  # slack, taking the size with the best slack there (the largest within 0.02 ns of the best). A
+  # new size moves the buffer's pins, so the long wire that feeds it is routed again and its delay
+  # changes with the new route (0.6 ns on run 5). The next round therefore times each new size on
+  # its own extraction against the slack recorded here, and restores the old size where the macro
+  # is worse.
   set branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized_branches 0
-  foreach inst [expr {$mode eq "buffers" ? [sram_instances] : {}}] {
-    set pins [get_pins -quiet [$inst getName]/*]
-    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
+  set restored_branches 0
+  if {$previous ne "" && [file readable $previous/sram_clock.txt]} {
+    set trial [open $previous/sram_clock.txt]
+    foreach line [split [read $trial] \n] {
+      if {[llength $line] != 4} continue
+      lassign $line name original size recorded
+      set driver [[ord::get_db_block] findInst $name]
+      set macros [dict get [sram_clock_drivers] $name]
+      set slack [macro_slack $macros]
+      if {$slack < $recorded} {
+        $driver swapMaster [[ord::get_db] findMaster $original]
+        incr restored_branches
+        set decision "restored to $original"
+      } else {
+        set decision "kept"
+      }
+      puts $record [format "SRAM clock buffer %s: %s on its own route, worst slack at the macro %.3f ns against %.3f ns with %s, %s" \
+        $name $size $slack $recorded $original $decision]
+    }
+    close $trial
+  }
+  set trial [open $out/sram_clock.txt w]
+  if {$mode eq "buffers"} {
+    dict for {name macros} [sram_clock_drivers] {
+      set driver [[ord::get_db_block] findInst $name]
       set original [[$driver getMaster] getName]
+      set before_slack [macro_slack $macros]
+      if {$before_slack >= 0} continue
       set scores {}
       foreach size $branch_sizes {
         $driver swapMaster [[ord::get_db] findMaster $size]
-        set score 1e9
-        foreach pin $pins {
-          foreach property {slack_max slack_min} {
-            set slack [get_property $pin $property]
-            if {[string is double -strict $slack] && $slack < $score} {
-              set score $slack
-            }
-          }
-        }
-        lappend scores $score
+        lappend scores [macro_slack $macros]
       }
-      # the largest size within 0.02 ns of the best score wins, for its slew
       set top [tcl::mathfunc::max {*}$scores]
       set best $original
-      set best_score $top
+      set best_score $before_slack
       foreach size $branch_sizes score $scores {
         if {$score >= $top - 0.02} {
           set best $size
@@ -382,12 +489,14 @@ proc eco_round {out mode} {
       $driver swapMaster [[ord::get_db] findMaster $best]
       if {$best ne $original} {
         incr resized_branches
-        puts $record [format "SRAM clock buffer %s: %s to %s, worst slack at the macro %.3f ns" \
-          [$driver getName] $original $best $best_score]
+        puts $trial [list $name $original $best $before_slack]
+        puts $record [format "SRAM clock buffer %s: %s to %s, worst slack at the macro %.3f ns, %.3f ns before" \
+          $name $original $best $best_score $before_slack]
       }
     }
   }
-  puts $record "SRAM clock buffers resized: $resized_branches"
+  close $trial
+  puts $record "SRAM clock buffers resized: $resized_branches, restored: $restored_branches"
 
   # slew, capacitance and fanout
   # repair_design judges a net by its own wire estimate, which on run 4 put every net that the
@@ -398,7 +507,7 @@ proc eco_round {out mode} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set drivers [dict create]
   set items [dict create]
-  foreach item [violations] {
+  foreach item [violations $eco(margin)] {
     set pin [pin_named [lindex $item 1]]
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
@@ -468,7 +577,7 @@ proc eco_round {out mode} {
   if {[catch {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)} message]} {
     puts $record "hold repair stopped: $message"
   }
-  foreach item [violations] {
+  foreach item [violations $eco(margin)] {
     puts $record "left on the extraction: [lrange $item 0 1]"
   }
   legalize_changed $before

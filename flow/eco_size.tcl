@@ -11,6 +11,7 @@ file mkdir $out
 read_constraints_routed eco
 puts [format "routed setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
-# second round: what the first left, by sizing, and hold
-eco_round $out sizing
+# second round: the first round's SRAM clock sizes on their own routes, then what it left, by
+# sizing, and hold
+eco_round $out sizing $build/eco
 write_stage eco_size
