@@ -7,7 +7,7 @@ import re
 import sys
 
 STAGES = ["synth", "floorplan", "scan", "pdn", "gplace", "spares", "stitch", "place", "cts", "groute",
-          "route", "eco", "eco_size", "eco_fix", "final", "a1/final"]
+          "route", "eco", "eco_size", "eco_fix", "final", "a1/synth", "a1/final"]
 RESULTS = (".odb", ".v", ".def", ".gds", ".spef", ".segs")
 # lines whose figures are run times, dates, memory or process figures
 VOLATILE = re.compile(
