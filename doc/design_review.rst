@@ -8,7 +8,10 @@ now carries, and the test or run that covers it. Findings R1 to R17 come from th
 the plan, S1 to S6 from a second review, D1 to D4 from the review of later architecture changes, G1 to G5
 from the review of the release 1.1 clock-gating plan, and C1 to C10 from the review of its gate list
 and gated RTL, which worked a missed write, a synchronous clear, the first cycle after each reset,
-scan shift and capture, enable timing at the gate and the A1 changes through it.
+scan shift and capture, enable timing at the gate and the A1 changes through it. H1 to H6 come from
+the review of the release 1.2 plan (clock closure and an exact rebuild), and N1 onwards from the
+review of its tree and routed-ECO steps as built, which worked register, gate and SRAM cases through
+them.
 Whether each covering test or run has passed is recorded in the runs table in runs/.
 
 .. list-table::
@@ -230,3 +233,73 @@ Whether each covering test or run has passed is recorded in the runs table in ru
      - minor
      - The flow stops on an SDC name that matches nothing, and the A1 patches and ECO lookups are run on the 1.1 netlist.
      - flow through placement (``make place``), A1 ECO
+   * - H1
+     - The tree trial's skew grew from 0.526 and 0.220 ns at the tree to 0.717 and 0.336 ns routed with no ECO buffer, so a tree that meets 0.60 and 0.30 ns on its own estimate still misses after routing, and no tree on record was below 0.477 and 0.220 ns.
+     - serious
+     - The growth was traced register by register (runs/clock_growth.rst): the wires above the leaves add about 0.15 ns to every register, since the estimate counted no via resistance, and the clock gates, of drive strength 1, add the spread where they drive long wires (the four ``g_hold`` gates, +0.37 to +0.46 ns). The clock wire is now estimated with the routed figures, and a gate with a load more than 50 um away drives it through an ``sg13g2_buf_16``. The tree aims at 0.40 and 0.18 ns on its own estimate, and the final database is what the budget holds.
+     - clock report at the tree stage and on the final database; ``make clock-trace``
+   * - H2
+     - Clock-pin slew was to be checked before the subtrees were balanced, but delay stages, subtree moves and retaps follow, and the trial's repair still left a 0.163 ns pin. Forbidding the ECO's clock-pin buffers would leave a pin over sign-off's 150 ps unrepaired.
+     - serious
+     - The slew repair is the tree stage's last clock edit and is checked on the database that the stage writes, and register retaps refuse taps that break 0.13 ns. The routed ECO keeps its clock-pin buffering as a safety net, and its count is a release figure with a target of none.
+     - clock report of the tree stage (register pins over 0.13 ns), ``eco_summary.txt`` of the final stage, sign-off's clocks check
+   * - H3
+     - One size step of an SRAM branch moves it by up to 0.19 ns against a usable band of about 0.17 ns, a new size is timed only by the next extraction, and release 1.0's worst setup endpoint was an SRAM input, against the premise of about 5 ns of input slack.
+     - serious
+     - The branches are set at the tree stage with taps and delay stages, and the ECO keeps a new size only after timing it on its own route. Each SRAM's paths were listed at both corners on release 1.1's run 4 (Clock structure, SRAM paths): the window of 0.9 to 1.1 ns holds for every macro, the worst input is ``u_fetch1`` ``A_MEN`` (+0.275 ns), and long SRAM input wires take strong drivers at placement.
+     - ``make sram-paths``, clock report SRAM lines, sign-off slack
+   * - H4
+     - The record needs a build that repeats bit for bit: the tree stage parted at its first gate retap between runs 3 and 4, the Makefile's default was 4 threads while the record came from 8, and a log comparison would part first at a run-time line.
+     - serious
+     - Loops whose order decides a tap are taken in name order, the thread count is 7 by default and records are made at it, and two complete builds of one commit are compared stage by stage with run times, dates and paths left out of the logs.
+     - the tree stage twice on one placement database; ``make compare-builds`` on two clean builds
+   * - H5
+     - The 5% electrical margin was not checked after the last change: the ECO repaired only nets already over, before its own routing and diodes (381.4 fF on run 3 after a later route, 300.5 fF on the tree trial at sign-off).
+     - serious
+     - The ECO repairs every pin over 90% of its own limit at both corners, and the final stage fails where a pin is over 95% after the last antenna diodes. The plan held that no size can cure a load because every size has the same 300 fF limit; the kit's output limit in fact doubles with each drive size (300 fF for ``sg13g2_buf_1``, 1.2 pF for ``sg13g2_buf_4``), so sizing comes first and a net that no size clears is split halfway along its routed wire.
+     - final stage's 95% check (``flow/electrical_margin.tcl``), sign-off's electrical check
+   * - H6
+     - The clock report holds gated subtrees to 0.30 ns slow and 0.15 ns fast, but the plan's target named only 0.30 ns.
+     - minor
+     - The release target names the report's bounds.
+     - clock report
+   * - N1
+     - On the first tree run with the measured clock wire (trial t2 of runs/tree_rel12.rst), ``u_side_row`` and ``u_error_map0`` left the tree stage at 0.817 and 0.774 ns slow, and no pair of buffer sizes at the tap and the macro reached the window, since the branch's tap had been chosen without its long wire and a late branch had no way back.
+     - serious
+     - The tap is chosen with the branch's wire counted as a register's, and a branch still late with the largest buffer at its tap loses a delay stage or moves to an earlier tap. On the next run every SRAM clock pin was within 0.980 to 1.086 ns slow and 0.347 to 0.465 ns fast at the tree stage. A miss at the tree stage is shown by the stage's clock report and does not stop the flow, since the budget binds on the final database.
+     - clock report of the tree stage (trial t3r onwards)
+   * - N2
+     - The final slew repair's second and third rounds buffered pins on nets that its first round had made, so a register could end behind three slew buffers in series (+0.212 ns), and nothing after the repair balances the tree again.
+     - serious
+     - A pin still slow behind a slew buffer takes ``sg13g2_buf_16`` for that buffer instead of a second one in series. The repair stays the stage's last clock edit, as the plan requires; the global route's repair times hold and setup with the added buffers.
+     - tree stage log (slew buffers resized), clock report of the tree stage
+   * - N3
+     - The tree ended at 0.585 and 0.304 ns on its own estimate (t2), against the aim of 0.40 and 0.18 ns, with registers 0.31 ns early that the retaps within 150 um could not take and the hold buffers' legalization after every correction.
+     - serious
+     - A register more than 0.2 ns ahead of the mean after the retaps gets a buffer of its own group, and the retaps and this delay run once more after timing repair, before the last edit. The aim stays open in signoff/pending with the best figure.
+     - clock report of the tree stage, final clock report
+   * - N4
+     - An SRAM clock buffer that the second ECO round restores has a new route that no round times, since the third round ran only on electrical, slew or timing misses.
+     - serious
+     - The third round also runs when the second restored any SRAM clock buffer. With ``ECO_ROUNDS=1`` a first-round size is not judged on its route, which the specification notes.
+     - ``round.txt`` of the second and third rounds, final clock report
+   * - N5
+     - The final stage's 95% check stops the build before GDS, and ``.DELETE_ON_ERROR`` removes the final database with it, so a pin at 96%, still inside sign-off's limit, leaves no database to sign off or inspect.
+     - minor
+     - Kept: the plan asks for a failing stage where a net is over 95% after the last antenna step, so that no release is built on a database without the margin. The ECO database before the final stage remains for inspection.
+     - final stage's check on a copy of release 1.1's run 4 (12 pins over 95%, failed)
+   * - N6
+     - The fast-corner clock capacitance (0.120 fF/um) does not follow the extraction's corner factors (0.171 times 0.88 over 1.12 is 0.134 fF/um), and the measured figures may reach leaf nets, which route on Metal2 and Metal3.
+     - minor
+     - Kept: both figures are what the fast and slow extractions of the tree trial gave per um above the leaves, coupling included. The placement estimate gives the clock wire only to clock nets that clock no register, so leaf nets keep the signal wire (runs/clock_growth.rst).
+     - ``make clock-trace`` on the release build
+   * - N7
+     - The strong drivers on long SRAM input wires also speed those paths at the fast corner, where the inputs' hold slack on run 4 was only +0.051 to +0.275 ns, and they are sized on macros with 3.3 ns of setup slack as well.
+     - minor
+     - Kept: the flow's hold repair times those inputs after the tree and in every routed round, and the driver's size is set for the wire and the slew limit at the macro pin as much as for setup.
+     - sign-off slack and electrical checks on the release build, ``make sram-paths``
+   * - N8
+     - The tree stage's log and its clock report can disagree on the count of register clock pins over 0.13 ns (1 against 0 on t2), and the stage does not fail on such a pin.
+     - minor
+     - The log counts before the stage's last estimate and the report after the constraints are read again; the report is the figure of record. The stage does not fail, since the budget binds on the final database and sign-off's limit is 150 ps.
+     - clock report of the tree stage

@@ -996,12 +996,17 @@ Clock structure
 
 ``clk`` enters in the middle of the S0 pin gap, the free edge nearest the centroid of the L, and
 ``ring_clk`` beside it. Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of
-that of Metal2, and the tree is estimated on those layers. The kit's Liberty limits every pin to a
+that of Metal2. The tree's wires above the leaves are estimated at 1.77 ohm/um and 0.171 fF/um at the
+slow corner (0.120 fF/um fast), the figures that the routed clock of the tree trial extracted with
+its vias (runs/clock_growth.rst). The kit's Liberty limits every pin to a
 fanout of 8, so the register tree is built with clusters of at most eight sinks. The twelve SRAMs are
 clocked from a branch of their own, 0.9 to 1.1 ns ahead of the mean register arrival at the slow
 corner and at least 0.3 ns ahead at the fast corner. The slow-corner access time of the 512-word
-macros is 6.4 to 6.6 ns, so a read register clocked normally would keep under 1 ns of slack, while
-the SRAM inputs have about 5 ns of setup slack and need up to 1.05 ns of hold. The ring domain has a
+macros is 6.4 to 6.6 ns, so a read register clocked normally would keep under 1 ns of slack, and
+the SRAM inputs need up to 1.05 ns of hold. The advance is taken from the input setup paths, which
+on release 1.1's run 4 keep only 0.28 to 1.90 ns at the fetch buffers and the working store (3.3 to
+5.5 ns at the error maps and the row stores), so the read enable of ``u_fetch1`` bounds the window
+from above (SRAM paths, below). The ring domain has a
 tree of its own, rooted at ``ring_clk``. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``clock_gate``, with the test enable on ``scan_en``, and are kept as the RTL instantiates them.
 
@@ -1054,7 +1059,10 @@ it drives and is driven by, and the tree is legalized before any arrival is meas
    limit, and the macro tree is removed. Every gate drives its registers through an ``sg13g2_buf_4``
    at least, since the gate has drive strength 1. A gated net with more than eight loads is split,
    and a gated leaf that spreads its registers over 300 um or more gets a buffer for each 200 um
-   square. Every gated subtree that lands more than 0.1 ns from the register mean then moves to a
+   square. A gate with a load more than 50 um away drives its net through an ``sg13g2_buf_16``
+   beside it: the gate's delay grows by 4.2 ps for each femtofarad of load, and on the tree trial
+   the four ``g_hold`` gates, 410 um from their first buffer, landed their 512 registers 0.37 to
+   0.46 ns later on the routed clock than on the estimate. Every gated subtree that lands more than 0.1 ns from the register mean then moves to a
    better tap within 600 um, or takes ``sg13g2_buf_2`` stages in front of its gate (one for each
    0.1 ns, four at most), in rounds after this step, after steps 2 and 4, and after legalization.
 4. The tree builder also hangs some branches on a parent far across the die. In run 4 a level-3
@@ -1070,16 +1078,34 @@ it drives and is driven by, and the tree is legalized before any arrival is meas
    With one buffer at the tap, run 4 drove up to 1.4 mm of wire straight into the pins, at a slew of
    1.87 ns against the macro's limit of 0.595 ns. Near the macros the tree's levels lie 0.3 to 1 ns
    from the arrival that gives the advance, so a chain of ``sg13g2_buf_2`` delay stages in front of
-   the first buffer makes up the difference, one stage at a time on the measured advance.
+   the first buffer makes up the difference, one stage at a time on the measured advance. The tap
+   is chosen with the branch's wire counted as a register's, and a branch that is still late with
+   the largest buffer at its tap loses a delay stage or moves to an earlier tap.
 6. A branch that is then more than 80 ps from 1.0 ns changes the size of the buffer at its tap, one
    step from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` at a time. A step moves the branch by up to
    0.19 ns, so a branch still outside 80 ps takes the pair of sizes, at the tap and at the macro
-   (``sg13g2_buf_1`` to ``sg13g2_buf_8``), that brings it nearest 1.0 ns with at least 0.33 ns at
-   the fast corner.
+   (``sg13g2_buf_1`` to ``sg13g2_buf_16``), that brings it nearest 1.0 ns with at least 0.33 ns at
+   the fast corner and no macro clock pin over 0.13 ns at the slow corner. Sign-off holds macro
+   clock pins to 150 ps at the typical corner as it does registers.
 7. A clock net whose register pins see more than 150 ps of slew at the slow corner gets an
    ``sg13g2_buf_16`` driver, and a register more than 0.2 ns from the mean moves to the buffer of its
-   own tree (the ungated tree or its gate's subtree) within 300 um that brings it nearest the mean,
-   one register to a buffer in each of three rounds before the last legalization and two after.
+   own tree (the ungated tree or its gate's subtree) within 150 um that brings it nearest the mean,
+   one register to a buffer in each of three rounds before the last legalization and two after. A
+   buffer whose register pins are over 0.13 ns takes no register, and a move that takes the new net's
+   pins over 0.13 ns is undone on the next estimate. A reach of 300 um left leaf nets of 400 to
+   700 um and 438 register clock pins over 0.150 ns on release 1.1's run 3. A register still more
+   than 0.2 ns ahead of the mean after the last retap gets an ``sg13g2_buf_4`` of its own group (at
+   most eight pins of one net within 40 um), in up to three rounds.
+8. After timing repair and the last SRAM balance, the register retaps and the delay of early
+   registers run once more, since the hold buffers and legalization move registers off the mean
+   again. The last clock edit of the stage then gives every group of register clock pins over
+   0.13 ns at the slow corner (at most eight pins of one net within 40 um) an ``sg13g2_buf_8`` of
+   its own at the group's middle, legalizes and times again, for up to three rounds. A pin that is
+   still slow behind such a buffer takes ``sg13g2_buf_16`` for it rather than a second buffer in
+   series. SRAM clock pins keep their branches. The database that the stage writes has no
+   register clock pin over 0.13 ns on its own estimate, so that routing leaves them under sign-off's
+   150 ps without the clock-pin buffers of the routed ECO, which made the latest registers of
+   release 1.1 (126 buffers on run 4, their registers 0.57 ns later on average).
 
 .. list-table:: clock tree of run 3, after the tree (placement parasitics) and on the detailed route
    :header-rows: 1
@@ -1108,6 +1134,158 @@ it drives and is driven by, and the tree is legalized before any arrival is meas
 ``scripts/clock_report.tcl`` gives these figures and fails when a clock net has more than eight
 loads or an SRAM clock pin is outside its window.
 
+SRAM paths
+~~~~~~~~~~
+
+Moving an SRAM's branch earlier by a time d takes d from the setup slack of the paths that end at
+the macro's inputs and from the hold slack of its read paths, and gives d to the setup slack of the
+read paths and the hold slack at the inputs. The worst path of each kind therefore bounds the
+macro's advance. The window below keeps every setup path at 0.15 ns and every hold path at 0.05 ns,
+beyond the uncertainty of the constraints. The inputs are the address, data, enables and masks of
+both ports, and the read paths run from ``A_DOUT`` to the wrapper's read register.
+``make sram-paths`` (``flow/sram_paths.tcl``) reports these paths on a routed stage, as the clock
+report times it.
+
+.. list-table:: SRAM paths on release 1.1's run 4 final database, slow / fast corner (ns)
+   :header-rows: 1
+   :widths: 14 11 12 12 12 12 13 14
+
+   * - macro
+     - advance
+     - input setup
+     - read setup
+     - input hold
+     - read hold
+     - window, slow
+     - lower bound, fast
+   * - ``u_side_row``
+     - 0.912 / 0.355
+     - +4.830 / +6.806
+     - +1.809 / +5.719
+     - +0.384 / +0.114
+     - +4.836 / +1.726
+     - 0.578 to 5.592
+     - 0.291
+   * - ``u_top_chroma``
+     - 1.015 / 0.425
+     - +4.850 / +6.742
+     - +1.478 / +5.582
+     - +0.607 / +0.185
+     - +5.006 / +1.787
+     - 0.458 to 5.715
+     - 0.290
+   * - ``u_top_luma0``
+     - 0.684 / 0.222
+     - +4.224 / +6.666
+     - +1.248 / +5.421
+     - +0.327 / +0.051
+     - +5.274 / +1.928
+     - 0.407 to 4.759
+     - 0.221
+   * - ``u_top_luma1``
+     - 0.566 / 0.150
+     - +5.464 / +7.065
+     - +1.155 / +5.353
+     - +0.475 / +0.062
+     - +5.356 / +1.994
+     - 0.142 to 5.872
+     - 0.138
+   * - ``u_error_map0``
+     - 0.850 / 0.320
+     - +3.259 / +6.251
+     - +1.914 / +5.742
+     - +0.391 / +0.056
+     - +4.858 / +1.764
+     - 0.509 to 3.959
+     - 0.313
+   * - ``u_error_map1``
+     - 1.026 / 0.424
+     - +3.524 / +6.332
+     - +1.579 / +5.626
+     - +0.376 / +0.101
+     - +5.100 / +1.830
+     - 0.700 to 4.400
+     - 0.374
+   * - ``u_fetch0``
+     - 1.069 / 0.416
+     - +0.564 / +5.237
+     - +2.255 / +5.920
+     - +0.427 / +0.141
+     - +3.780 / +1.285
+     - 0.691 to 1.482
+     - 0.325
+   * - ``u_fetch1``
+     - 1.030 / 0.409
+     - +0.275 / +5.208
+     - +1.771 / +5.712
+     - +0.426 / +0.112
+     - +3.688 / +1.251
+     - 0.654 to 1.154
+     - 0.348
+   * - ``u_work0``
+     - 0.926 / 0.366
+     - +1.346 / +5.493
+     - +2.791 / +6.109
+     - +0.590 / +0.242
+     - +3.536 / +1.176
+     - 0.385 to 2.121
+     - 0.174
+   * - ``u_work1``
+     - 0.997 / 0.376
+     - +1.462 / +5.467
+     - +2.155 / +5.855
+     - +0.743 / +0.262
+     - +3.729 / +1.284
+     - 0.304 to 2.309
+     - 0.164
+   * - ``u_work2``
+     - 0.999 / 0.380
+     - +1.340 / +5.497
+     - +2.115 / +5.791
+     - +0.585 / +0.185
+     - +3.139 / +1.127
+     - 0.464 to 2.190
+     - 0.245
+   * - ``u_work3``
+     - 0.781 / 0.330
+     - +1.180 / +5.448
+     - +2.238 / +5.914
+     - +0.792 / +0.275
+     - +3.752 / +1.284
+     - 0.040 to 1.812
+     - 0.104
+
+The advance is that of port A's clock pin, and port B's pin lies within 1 ps of it. Each slack is
+the worst over both ports, and bounds from port B's paths are moved onto port A's pin by the
+difference between the two.
+
+The window of 0.9 to 1.1 ns at the slow corner holds for every macro. Its top comes nearest at
+``u_fetch1``, whose read enable (``A_MEN``) keeps the 0.15 ns margin up to 1.154 ns, and at
+``u_fetch0`` (1.482 ns). The lower ends are all set by hold at the inputs and lie at 0.70 ns or
+below. The read paths set no bound at either corner: at the slow corner they would keep 0.46 ns or
+more with no advance, and the hold slack of the read paths allows 1.45 ns or more at the fast corner.
+
+At the fast corner, the inputs of the error maps and fetch buffers keep hold with 0.05 ns of margin
+only from 0.313 to 0.374 ns of advance on run 4, with the hold buffers that its repair put there. At
+0.30 ns ``u_error_map1`` would miss hold by about 0.02 ns, which the flow's hold repair mends at
+those inputs, whose setup slack is 0.28 ns or more at the fetch buffers and 3.3 ns or more at the
+error maps. The paths therefore leave every macro the window of 0.9 to 1.1 ns at the slow corner
+and 0.3 ns or more at the fast one, and no macro takes a window of its own.
+
+Run 4's final database misses the slow window at ``u_top_luma0``, ``u_top_luma1``,
+``u_error_map0`` and ``u_work3`` (0.566 to 0.850 ns) and the fast bound at the two luma row stores,
+although every path of these macros keeps its margin. After the tree stage every branch was within
+0.907 to 1.052 ns on the placement estimate. The first routed ECO round then gave each macro's
+clock buffer the size with the best slack at its pins, and took all twelve to ``sg13g2_buf_16``,
+judged on the wires of the old sizes.
+
+The long input paths of the fetch buffers and the working store are set by cells, not by wire: the
+wire's own delay is 1 to 5% of each path. On the worst path, into ``u_fetch1`` ``A_MEN``, the
+filter sequencer's register ``ws_f_rd_en[0]`` is placed in channel B while its two loads lie in
+channel A, so the path crosses S1 twice and its register drives 1,452 um of wire. The write ports'
+selects from spatial and temporal concealment reach 124 to 257 loads each through chains of up to
+eight ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells, which take 3 to 4 ns of those paths.
+
 Routing
 -------
 
@@ -1124,7 +1302,13 @@ routes the signal nets round them, with each clock wire reserved one track wide
 Every port that switches gets an ``sg13g2_buf_4`` at detailed placement, after the scan chains are
 stitched. Clock inputs have their trees, and ``scan_en`` and ``test_mode`` are constant in both
 modes. Run 5 and earlier runs had no port buffers, and sign-off found 195 ports that met logic
-directly. Global placement is timing-driven as well as routability-driven. Wire capacitance in every
+directly. Every buffer that drives an SRAM input over more than 250 um of wire takes
+``sg13g2_buf_8`` at detailed placement, because the SRAM pins lie on the macros' bottom edges, up to
+800 um from their logic, and repair leaves most of those wires on ``sg13g2_buf_2``. On release 1.1's
+run 4 the worst setup endpoint (``u_fetch1`` ``A_MEN``, behind 435 um driven by an ``sg13g2_buf_2``
+in 0.52 ns) and the worst slew (0.593 ns against the macro's 0.595 ns) were such pins, and the
+step sized 262 drivers on that placement. Global placement is timing-driven as well as
+routability-driven. Wire capacitance in every
 estimate (placement, clock tree and global route) is taken at 1.25 times the platform's per-layer
 values, times the corner's factor, because the nets of the worst paths of run 3 measured 1.4 times
 their global-route capacitance in the slow-corner extraction. Global routing ends with repair on its
@@ -1135,39 +1319,60 @@ capacitance again.
 
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
 repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
-because the decap cells break the kit's rule M1.b. The last timing misses are repaired in two
-scripted ECO rounds on the routed database, and in a third when the second leaves an electrical
-violation, a clock pin over 150 ps at the slow corner or a timing miss (``make ECO_ROUNDS=1`` or
-``2`` stops earlier), each against parasitics extracted from the routes with
+because the decap cells break the kit's rule M1.b. The last timing misses are repaired in up to
+three scripted ECO rounds on the routed database (``make ECO_ROUNDS=1`` or ``2`` stops earlier),
+each against parasitics extracted from the routes with
 the kit's OpenRCX rules and the via resistances of the technology LEF. The rules hold one nominal
 model, and sign-off times the slow corner with maximum and the fast corner with minimum RC, taken as
 the nominal capacitance times 1.12 and 0.88, so the extraction's capacitance is scaled by those
 factors for each corner. On run 3 this extraction read within 0.17 ns of sign-off's on its worst
 100 endpoints. The constraints are read after the parasitics, because the port budgets take the
-register nearest the mean clock arrival as their reference. The first round first sizes the buffer
-that drives each macro's clock pins, from ``sg13g2_buf_2`` to ``sg13g2_buf_16``, for the best
-setup and hold slack at the macro, because repair leaves clock nets alone; the largest size within
-0.02 ns of the best wins. The second round keeps those sizes: a new size moves the buffer's pins, so
-the long wire that feeds it is routed again with a delay that only the next extraction shows (on
-run 5 the second round's choice moved a macro clock 0.38 ns earlier than it was judged to, and no
-later round timed it). Each round then gives every register whose clock pin's slew is over 150 ps at
-the slow corner (sign-off's limit at the typical corner, which the slow corner's slew never falls
-under) a ``sg13g2_buf_4`` at the middle of the slow pins of its clock net. The third round gives
-each group of slow pins within 20 um of each other (at most 8) a buffer of its own, because on
-release 1.1's run 3 a buffer placed for pins 300 um apart left its own pins as slow. Slew, capacitance and
-fanout are then repaired from the extracted timing, with fanout counted as sign-off counts it,
-antenna diodes aside. Each driver of a net over a limit takes the
-smallest equivalent cell that clears the net without a new miss on its inputs, and where none does,
-a buffer goes beside the driver (its own limit), at the loads over their slew limit, or at the
-farthest loads (fanout). The resizer's ``repair_design`` is not used there, because it judges each
-net on its own wire estimate, under which every net that run 4's extraction showed over its limit
-was within it. The round then resizes and adds buffers, at most 1% of the instances, for setup and
-hold. Cells that no repair touched are locked
-while the new and resized cells are legalized, and only the wires of nets on a changed cell are
-destroyed and routed again. A clock net keeps its wire unless a cell on it is new or moved, or its
-clock pin changed shape (runs/eco_clock_wires.rst). Antenna repair and detailed routing then repeat
-until no violation is left, at most three times, with congested guides allowed as in the round's
-own global route. The second and third rounds repair setup by sizing alone.
+register nearest the mean clock arrival as their reference.
+
+The tree stage sets the buffer that drives each macro's clock pins. The first round resizes one
+(``sg13g2_buf_2`` to ``sg13g2_buf_16``) only where the macro's pins have negative setup or hold
+slack, and takes the size with the best slack there, the largest within 0.02 ns of the best. A new
+size moves the buffer's pins, so the long wire that feeds it is routed again with a delay that only
+the next extraction shows (0.6 ns on run 5). The first round therefore records each new size with
+the old size and the macro's worst slack before the change, and the second round, on its own
+extraction, restores the old size where the macro's worst setup or hold slack is now lower than the
+recorded figure. Both decisions are written to the round's record. The third round runs when the
+second restored a size, so that the restored buffer is timed on its new route; with
+``ECO_ROUNDS=1`` a first-round size is not judged on its own route.
+
+Each round then gives every register whose clock pin's slew is over 150 ps at the slow corner
+(sign-off's limit at the typical corner, which the slow corner's slew never falls under) a
+``sg13g2_buf_4`` at the middle of the slow pins of its clock net. The third round gives each group
+of slow pins within 20 um of each other (at most 8) a buffer of its own, because on release 1.1's
+run 3 a buffer placed for pins 300 um apart left its own pins as slow.
+
+Slew, capacitance and fanout are repaired from the extracted timing with a margin. A pin over 90%
+of its own slew or capacitance limit at either corner is repaired, and fanout is repaired over its
+limit, counted as sign-off counts it, antenna diodes aside. The margin covers what the round's own
+detailed route and antenna diodes add after its repairs, since release 1.1 was signed off at
+297.6 fF against the 300 fF limit and the tree trial's final database reached 300.5 fF. Each driver
+of a net over the margin takes the smallest equivalent cell that brings the net under it without a
+new pin over it on its inputs (the kit's output limit doubles with each drive size, from 300 fF for
+the smallest). A net over the margin that no size clears is split, and a ``sg13g2_buf_4`` placed
+halfway along its routed wire takes the farther half of the loads. The wire decides the
+place, not the loads, because the nets near the limit cross an SRAM strip and their routes detour
+round its end by up to 500 um. Where
+no size clears a load's slew, a buffer goes at the loads over the margin, and for fanout at the
+farthest loads. The resizer's ``repair_design`` is not used there, because it judges each net on
+its own wire estimate, under which every net that run 4's extraction showed over its limit was
+within it. The round then resizes and adds buffers, at most 1% of the instances, for setup and
+hold. Cells that no repair touched are locked while the new and resized cells are legalized, and
+only the wires of nets on a changed cell are destroyed and routed again. A clock net keeps its wire
+unless a cell on it is new or moved, or its clock pin changed shape (runs/eco_clock_wires.rst).
+Antenna repair and detailed routing then repeat until no violation is left, at most three times,
+with congested guides allowed as in the round's own global route. The second and third rounds
+repair setup by sizing alone. The third round runs when the second round's extraction shows a pin
+over the 90% margin, a clock pin over 150 ps at the slow corner or a timing miss.
+
+The final database is extracted again after the last antenna diodes, and the final stage fails
+when any pin is over 95% of its slew or capacitance limit at either corner. The final stage also
+records the number of clock-pin buffers that each round added, with the worst slew and load at the
+slow corner, for the release figures.
 
 Scan
 ----

@@ -304,7 +304,7 @@ proc register_mean {{corner slow}} {
 proc tree_taps {} {
   set taps {}
   foreach tap [clock_buffers [[[ord::get_db_block] findBTerm clk] getNet]] {
-    if {[string match sram_clkbuf_* [$tap getName]] || [string match clkdelay_* [$tap getName]]} continue
+    if {[string match sram_clk* [$tap getName]] || [string match clkdelay_* [$tap getName]]} continue
     lappend taps $tap [arrival [$tap getName]/X slow]
   }
   return $taps
@@ -526,6 +526,33 @@ foreach net [lreverse [concat [tree_nets clk] [tree_nets ring_clk]]] {
   }
 }
 puts "$cleared clock cells moved off the keep-outs"
+
+# clock gates onto long wires
+# A gate whose loads lie more than 50 um away drives them through an sg13g2_buf_16 beside it. The
+# gate's drive strength of 1 made its delay follow its load at 4.2 ps a femtofarad on the tree trial,
+# and the four g_hold gates, 410 um from the buffer they drive, were timed on 66 fF and routed with
+# 113 fF: their 512 registers landed 0.37 to 0.46 ns later than on the tree's estimate, the latest of
+# the final database.
+set driven 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set point [center $gate]
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[distance $point [load_point $iterm]] > 50} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net [$net getName]] -load_pins $loads \
+    -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] -buffer_name clkbuf_gatewire -net_name clknet_gatewire
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  incr driven
+}
+puts "$driven clock gates drive their wires through an sg13g2_buf_16"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -881,14 +908,32 @@ foreach pin [all_registers -clock_pins] {
 puts "clock pin slew: $sized drivers to sg13g2_buf_16"
 estimate_parasitics -placement
 
+# slowest register clock pin on a net, at the slow corner
+set tree_pin_slew 0.13
+proc net_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 # registers far from the mean
 # Some registers hang alone on an upper net of the tree, or on a leaf that no correction above
 # reached. Each register more than 0.2 ns from the mean moves to the buffer of its own tree (the
-# ungated tree, or its gate's subtree) within 300 um whose output, with the wire, arrives nearest the
+# ungated tree, or its gate's subtree) within 150 um whose output, with the wire, arrives nearest the
 # mean, where that is at least 0.1 ns nearer than now. A buffer takes at most one register a round,
-# since every load added to it delays its other loads and slows their slew.
+# since every load added to it delays its other loads and slows their slew. A reach of 300 um left
+# leaf nets of 400 to 700 um and 438 clock pins over 0.150 ns on release 1.1's run 3, so a buffer
+# whose pins are already over the tree's slew limit takes no register, and a move that takes the new
+# net's pins over it is undone on the next estimate.
+set refused_taps [dict create]
 proc retap_registers {rounds} {
-  global gate_cache
+  global gate_cache tree_pin_slew refused_taps
   for {set round 0} {$round < $rounds} {incr round} {
     array unset gate_cache
     lassign [::clock_arrival::measure clk] name latencies means
@@ -897,6 +942,7 @@ proc retap_registers {rounds} {
     set used [dict create]
     set outliers 0
     set moved 0
+    set moves {}
     dict for {pin corners} $latencies {
       set offset [expr {[dict get $corners slow] * 1e9 - $mean}]
       if {abs($offset) <= 0.2} continue
@@ -917,22 +963,42 @@ proc retap_registers {rounds} {
       set best_miss [expr {abs($offset) - 0.1}]
       foreach {buffer time tap_point} [dict get $tables $gate] {
         set length [distance $tap_point $point]
-        if {$length > 300 || [dict exists $used $buffer] || [llength [[[$buffer findITerm X] getNet] getITerms]] > 8} continue
+        if {$length > 150 || [dict exists $used $buffer] || [dict exists $refused_taps [[$iterm getInst] getName],[$buffer getName]] || \
+            [llength [[[$buffer findITerm X] getNet] getITerms]] > 8} continue
         set miss [expr {abs($time + [wire_delay $length] - $mean)}]
         if {$miss < $best_miss && ![detour $tap_point $point]} {
           set best $buffer
           set best_miss $miss
         }
       }
-      if {$best eq ""} continue
+      if {$best eq "" || [net_pin_slew [[$best findITerm X] getNet]] > $tree_pin_slew} continue
+      set old_net [$iterm getNet]
       $iterm disconnect
       $iterm connect [[$best findITerm X] getNet]
       dict set used $best 1
+      lappend moves $iterm $old_net [[$iterm getInst] getName],[$best getName]
       incr moved
     }
-    puts "register round $round: $outliers registers more than 0.2 ns from the mean, $moved moved"
-    if {!$moved} break
+    if {!$moved} {
+      puts "register round $round: $outliers registers more than 0.2 ns from the mean, none moved"
+      break
+    }
     estimate_parasitics -placement
+    set refused 0
+    foreach {iterm old_net key} $moves {
+      if {[net_pin_slew [$iterm getNet]] > $tree_pin_slew} {
+        $iterm disconnect
+        $iterm connect $old_net
+        dict set refused_taps $key 1
+        incr refused
+      }
+    }
+    set moves {}
+    puts "register round $round: $outliers registers more than 0.2 ns from the mean, $moved moved, $refused of them back for slew"
+    if {$refused} {
+      estimate_parasitics -placement
+    }
+    if {$moved == $refused} break
   }
 }
 retap_registers 3
@@ -949,18 +1015,23 @@ set taps [tree_taps]
 set sram_advance 1.0
 set stage_delay 0.35
 
-# A tap 400 um further away costs as much as one more delay stage of about 0.2 ns.
-proc branch_tap {point target} {
+# A tap 400 um further away costs as much as one more delay stage of about 0.2 ns. The branch's long
+# wire is counted as a register's is, since on the measured clock wire of release 1.2 branches up to
+# 1 mm from their taps came out 0.25 ns later than their target.
+proc branch_tap {point target {skip {}}} {
   global taps
   foreach around {0 1} {
     set best ""
     set best_cost 1e30
     foreach {tap time} $taps {
-      if {[llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
-      if {$time > $target + 0.05} continue
+      if {[lsearch -exact $skip $tap] >= 0 || [string match sram_clk* [$tap getName]] || \
+          [llength [[[$tap findITerm X] getNet] getITerms]] > 8} continue
       set tap_point [center $tap]
+      set length [distance $tap_point $point]
+      set time [expr {$time + [wire_delay $length]}]
+      if {$time > $target + 0.05} continue
       if {!$around && [detour $tap_point $point]} continue
-      set cost [expr {[distance $tap_point $point] / 400.0 + max(0.0, $target - $time) / 0.2}]
+      set cost [expr {$length / 400.0 + max(0.0, $target - $time) / 0.2}]
       if {$cost < $best_cost} {
         set best $tap
         set best_cost $cost
@@ -1046,6 +1117,39 @@ proc add_stage {buffer} {
   $stage setPlacementStatus PLACED
 }
 
+# a branch still late with the largest buffer at its tap loses a delay stage, or moves to an earlier tap
+proc earlier_branch {inst buffer clock_pins error} {
+  global block taps
+  set head $buffer
+  set stages {}
+  while {1} {
+    set driver [driver_of [[$head findITerm A] getNet]]
+    if {$driver eq "" || ![string match sram_clkdly_* [$driver getName]]} break
+    set head $driver
+    lappend stages $driver
+  }
+  if {[llength $stages]} {
+    set first [lindex $stages end]
+    set tap_net [[$first findITerm A] getNet]
+    set next [expr {[llength $stages] > 1 ? [lindex $stages end-1] : $buffer}]
+    set net [[$first findITerm X] getNet]
+    [$next findITerm A] disconnect
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $net
+    [$next findITerm A] connect $tap_net
+    return "one delay stage less"
+  }
+  set tap [driver_of [[$buffer findITerm A] getNet]]
+  set time [expr {[dict exists $taps $tap] ? [dict get $taps $tap] : [arrival [$tap getName]/X slow]}]
+  set point [load_point [lindex $clock_pins 0]]
+  set earlier [branch_tap $point [expr {$time + [wire_delay [distance [center $tap] $point]] + $error}] [list $tap]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$earlier findITerm X] getNet]
+  lassign [$earlier getLocation] x y
+  $buffer setLocation $x $y
+  return "moved to tap [$earlier getName]"
+}
+
 # the buffer at the tap drives the branch's long wire, so it takes sizes from sg13g2_buf_4 up
 proc balance_srams {rounds} {
   global sram_buffers sram_advance register_mean
@@ -1069,6 +1173,8 @@ proc balance_srams {rounds} {
       if {$error > 0.15 || ($error > 0.08 && $size == 0)} {
         add_stage $buffer
         set action "one more delay stage"
+      } elseif {$error < -0.08 && $size == [llength $sizes] - 1} {
+        set action [earlier_branch $inst $buffer $clock_pins $error]
       } elseif {abs($error) > 0.08} {
         set size [expr {$error > 0 ? $size - 1 : $size + 1}]
         if {$size < 0 || $size >= [llength $sizes]} continue
@@ -1090,23 +1196,40 @@ proc balance_srams {rounds} {
 # One size step of the buffer at the tap moves a branch by up to 0.19 ns, so a branch can swing
 # across the window. Such a branch takes the pair of sizes, at the tap and beside the macro, that
 # brings it nearest the target, keeping 0.33 ns at the fast corner. A resized cell's nets lose their
-# estimate, so each pair is timed on a new one.
+# estimate, so each pair is timed on a new one. Sign-off holds macro clock pins to 150 ps at the
+# typical corner as it does registers, so a macro clock pin is also kept under 0.13 ns at the slow
+# corner: the small sizes beside the macro reached 0.32 ns, which the routed ECO's resizing had
+# hidden until release 1.2.
+proc sram_pin_slew {clock_pins} {
+  set worst 0.0
+  foreach iterm $clock_pins {
+    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 proc fine_tune_srams {} {
-  global sram_buffers sram_advance register_mean
+  global sram_buffers sram_advance register_mean tree_pin_slew
   set fast_mean [register_mean fast]
   foreach {inst buffer clock_pins} $sram_buffers {
     set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
-    if {abs($register_mean - [arrival $pin slow] - $sram_advance) <= 0.08} continue
+    if {abs($register_mean - [arrival $pin slow] - $sram_advance) <= 0.08 && [sram_pin_slew $clock_pins] <= $tree_pin_slew} continue
     set leaf [driver_of [[lindex $clock_pins 0] getNet]]
     set best {}
     set best_error 1e9
     foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
-      foreach leaf_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      foreach leaf_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
         $leaf swapMaster [[ord::get_db] findMaster $leaf_size]
         estimate_parasitics -placement
         set error [expr {abs($register_mean - [arrival $pin slow] - $sram_advance)}]
         if {$fast_mean - [arrival $pin fast] < 0.33} {
+          set error [expr {$error + 1.0}]
+        }
+        if {[sram_pin_slew $clock_pins] > $tree_pin_slew} {
           set error [expr {$error + 1.0}]
         }
         if {$error < $best_error} {
@@ -1136,6 +1259,47 @@ estimate_parasitics -placement
 # The delay stages were placed on their gates, so legalization moves them a little.
 retap_gates 2
 retap_registers 2
+
+# registers still early
+# A register more than 0.2 ns ahead of the mean that no tap within 150 um could take (a few leaves of
+# the tree builder near the root, up to 0.5 ns ahead) gets an sg13g2_buf_4 of its own group (at most
+# eight pins of one net within 40 um), for each round that it is still early.
+proc delay_early_registers {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure clk] name latencies means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    set groups {}
+    dict for {pin corners} $latencies {
+      if {[dict get $corners slow] * 1e9 - $mean >= -0.2} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [[$iterm getNet] getName]
+      lassign [[$iterm getInst] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_net group_x group_y group_pins
+        if {$group_net eq $net && [llength $group_pins] < 8 && abs($x - $group_x) + abs($y - $group_y) <= [um 40]} {
+          lset groups $index 3 [concat $group_pins [list $pin]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $net $x $y [list $pin]]
+      }
+    }
+    if {![llength $groups]} break
+    foreach group $groups {
+      lassign $group name x y group_pins
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net $name] -load_pins $group_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdelay_reg -net_name clknet_delay_reg
+      [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+    }
+    puts "early register round $round: [llength $groups] groups more than 0.2 ns ahead of the mean, each behind an sg13g2_buf_4"
+    estimate_parasitics -placement
+  }
+}
+delay_early_registers 3
+
 set register_mean [register_mean]
 balance_srams 4
 tee -file $out/tree.txt {report_clock_skew}
@@ -1156,6 +1320,90 @@ balance_srams 4
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+
+# The hold buffers and legalization after timing repair move registers off the mean again, so the
+# retaps and the early registers are taken once more before the last edit.
+retap_registers 2
+delay_early_registers 2
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# register clock pin slew, the tree's last edit
+# Register clock pins over 0.13 ns at the slow corner get a buffer of their own for each group of
+# at most eight pins of one net within 40 um, at the group's middle. The routed ECO buffered 126 to
+# 214 such pins after the tree had been balanced, and its buffers made the latest registers of
+# release 1.1. SRAM clock pins keep their own branches. The buffers are legalized and the pins timed
+# again, for up to three rounds.
+proc slow_register_pins {} {
+  global tree_pin_slew
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $tree_pin_slew} {
+      lappend found $pin $slew
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set slow [slow_register_pins]
+  if {![llength $slow]} break
+  set groups {}
+  set worst 0.0
+  set resized {}
+  foreach {pin slew} $slow {
+    set worst [expr {max($worst, $slew)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [[$iterm getNet] getName]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [string match clkbuf_slew* [$driver getName]]} {
+      if {[[$driver getMaster] getName] ne "sg13g2_buf_16" && [lsearch -exact $resized $driver] < 0} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend resized $driver
+      }
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_net group_x group_y group_pins
+      if {$group_net eq $net && [llength $group_pins] < 8 && abs($x - $group_x) + abs($y - $group_y) <= [um 40]} {
+        lset groups $index 3 [concat $group_pins [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $net $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    lassign $group name x y group_pins
+    set px 0.0
+    set py 0.0
+    foreach pin $group_pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] ix iy
+      set px [expr {$px + $ix / [llength $group_pins]}]
+      set py [expr {$py + $iy / [llength $group_pins]}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] -load_pins $group_pins \
+      -location [list [ord::dbu_to_microns [expr {round($px)}]] [ord::dbu_to_microns [expr {round($py)}]]] \
+      -buffer_name clkbuf_slew -net_name clknet_slew
+    [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+  }
+  puts [format "clock pin slew round %d: %d register clock pins over %.2f ns (worst %.3f ns), %d groups buffered, %d slew buffers to sg13g2_buf_16" \
+    $round [expr {[llength $slow] / 2}] $tree_pin_slew $worst [llength $groups] [llength $resized]]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  estimate_parasitics -placement
+}
+set slow [slow_register_pins]
+puts "register clock pins over $tree_pin_slew ns at the slow corner after the tree: [expr {[llength $slow] / 2}]"
 global_connect
 tee -file $out/check_placement.txt {check_placement -verbose}
 estimate_parasitics -placement

@@ -33,6 +33,32 @@ optimize_mirroring
 # setup repair on the placed netlist, every failing endpoint, with 50 ps of margin
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $place(repair_tns) -setup_margin 0.05
+
+# strong drivers on long SRAM input wires
+# The SRAM pins lie on the macros' bottom edges, up to 800 um from the logic that drives them, and
+# repair leaves most of those wires on sg13g2_buf_2. On release 1.1's run 4 the worst setup endpoint
+# was such a pin (u_fetch1 A_MEN, behind 435 um driven by an sg13g2_buf_2 in 0.52 ns), and so was the
+# worst slew (0.593 ns against the macro's 0.595 ns). Every buffer that drives an SRAM input over
+# more than 250 um of wire takes sg13g2_buf_8.
+set strengthened 0
+foreach inst [sram_instances] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= [um 250]} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr strengthened
+      }
+    }
+  }
+}
+puts "SRAM input drivers to sg13g2_buf_8: $strengthened"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

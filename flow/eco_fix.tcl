@@ -79,7 +79,14 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "clock pins over [format %.3f $eco(clock_pin_slew)] ns: $slow_clock_pins"
-if {[llength $left] || $slow_clock_pins || $setup < 0 || $hold < 0} {
+# an SRAM clock buffer that the second round restored has a new route that only this round times
+set handle [open $build/eco_size/round.txt]
+if {![regexp -line {^SRAM clock buffers resized: [0-9]+, restored: ([0-9]+)$} [read $handle] -> restored]} {
+  fail "no SRAM clock buffer line in $build/eco_size/round.txt"
+}
+close $handle
+puts "SRAM clock buffers restored by the second round: $restored"
+if {[llength $left] || $slow_clock_pins || $restored || $setup < 0 || $hold < 0} {
   eco_round $out sizing $build/eco_size
 } else {
   puts "nothing left to repair"

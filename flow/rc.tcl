@@ -15,9 +15,14 @@ foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_lay
 # Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of Metal2's. On Metal2 to
 # Metal5 the global-route estimate put the tree's mean arrival 0.6 ns after the placement estimate;
 # on Metal4 and Metal5 it came out 0.1 ns before it.
+# The clock wire above the leaves is estimated with what the tree trial's routed clock extracted,
+# vias included (about 13 cuts a net at 20 ohm each, where the layer mean counts none): 1.77 ohm/um,
+# and 0.171 fF/um at the slow corner and 0.120 fF/um at the fast one. The layer mean gave 0.66 ohm/um
+# and every register 0.15 ns less insertion than the routed clock.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $setrc line signal_resistance signal_capacitance
+set clock_capacitance {slow 1.71e-4 fast 1.20e-4}
 foreach {corner factor} $estimate_scale {
-  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+  set_wire_rc -corner $corner -clock -resistance 1.77e-3 -capacitance [dict get $clock_capacitance $corner]
   set_wire_rc -corner $corner -signal -resistance $signal_resistance -capacitance [expr {$signal_capacitance * $factor}]
 }

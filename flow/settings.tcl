@@ -1,5 +1,5 @@
 set design_name conceal_deblock
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 7}]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 
 # kit views

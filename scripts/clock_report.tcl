@@ -150,7 +150,10 @@ if {[llength $gates] && [info exists register_pins(clk)]} {
 }
 
 # clock pin slew at the slow corner, against the 150 ps that sign-off allows at the typical corner
+# The tree stage holds register clock pins to 0.13 ns on its own estimate, so that routing leaves
+# them under 0.15 ns; SRAM clock pins are held by their own limit.
 set over 0
+set tree_over 0
 set worst 0.0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -159,10 +162,18 @@ foreach pin [all_registers -clock_pins] {
   if {$slew > 0.15} {
     incr over
   }
+  if {$slew > 0.13 && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    incr tree_over
+  }
 }
-lappend report [format "clock pins: worst slew %.3f ns at the slow corner, %d over 0.150 ns" $worst $over]
+lappend report [format "clock pins: worst slew %.3f ns at the slow corner, %d over 0.150 ns, %d register pins over 0.130 ns" \
+  $worst $over $tree_over]
+if {$stage eq "cts" && $tree_over} {
+  lappend failures "$tree_over register clock pins over 0.130 ns at the slow corner after the tree"
+}
 
 # SRAM clock pins: advance on the mean register arrival
+set sram_advance [dict create]
 set limits {slow {0.9 1.1} fast {0.3 1e9}}
 foreach corner {slow fast} {
   if {![info exists register_mean(clk,$corner)]} break
@@ -178,6 +189,7 @@ foreach corner {slow fast} {
       }
       set advance [expr {$register_mean(clk,$corner) - [dict get $times clk $corner] * 1e9}]
       lappend advances $advance
+      dict set sram_advance [$inst getName]/$name $corner $advance
       lassign [dict get $limits $corner] low high
       if {$advance < $low || $advance > $high} {
         lappend failures [format "%s/%s is %.3f ns ahead at the %s corner" [$inst getName] $name $advance $corner]
@@ -188,6 +200,14 @@ foreach corner {slow fast} {
     lappend report [format "clk       %-5s SRAM pins %5d  advance %.3f to %.3f ns" $corner [llength $advances] \
       [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
   }
+}
+
+dict for {pin corners} $sram_advance {
+  set line [format "sram %-48s" $pin]
+  dict for {corner advance} $corners {
+    append line [format "  %s advance %.3f ns" $corner $advance]
+  }
+  lappend report $line
 }
 
 set text [join [concat $report [lmap failure $failures {string cat "FAIL: " $failure}]] \n]
