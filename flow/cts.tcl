@@ -1362,7 +1362,6 @@ for {set round 0} {$round < 3} {incr round} {
     set driver [driver_of [$iterm getNet]]
     if {$driver ne "" && [string match clkbuf_slew* [$driver getName]]} {
       if {[[$driver getMaster] getName] ne "sg13g2_buf_16" && [lsearch -exact $resized $driver] < 0} {
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         lappend resized $driver
       }
       continue
@@ -1394,6 +1393,11 @@ for {set round 0} {$round < 3} {incr round} {
       -location [list [ord::dbu_to_microns [expr {round($px)}]] [ord::dbu_to_microns [expr {round($py)}]]] \
       -buffer_name clkbuf_slew -net_name clknet_slew
     [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+  }
+  # sizes change after the insertions, since a cell swapped in the database between two of them
+  # leaves the resizer's parasitics inconsistent (EST-0104)
+  foreach driver $resized {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   }
   puts [format "clock pin slew round %d: %d register clock pins over %.2f ns (worst %.3f ns), %d groups buffered, %d slew buffers to sg13g2_buf_16" \
     $round [expr {[llength $slow] / 2}] $tree_pin_slew $worst [llength $groups] [llength $resized]]
