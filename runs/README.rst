@@ -407,3 +407,5 @@ Records
   they allow for each macro, and the causes of the long input paths.
 - `clock_growth <clock_growth.rst>`_: the clock's growth from the tree stage's estimate to the
   routed database, traced register by register on the tree trial and on release 1.1's run 4.
+- `tree_rel12 <tree_rel12.rst>`_: the tree stage of release 1.2 built up trial by trial on run 4's
+  placement, its repeat from one placement database, and the crashes met on the way.
