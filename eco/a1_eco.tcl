@@ -593,22 +593,32 @@ if {$route} {
 
   # antenna repair without diodes
   # A diode would be a new cell, and repair_antennas inserts jumpers only while no net has detailed
-  # routes. A touched net that breaks a ratio is routed again with Metal2 closed to the global
-  # router, so its vertical runs go to Metal4 and each gate is reached by a via stack at its pin.
-  set repaired {}
-  if {[check_antennas]} {
-    dict for {name net} $touched {
-      if {[$net getWire] ne "NULL" && [check_antennas -net $name]} {
+  # routes. A net that breaks a ratio is routed again with Metal2 closed to the global router, so
+  # its vertical runs go to Metal4 and each gate is reached by a via stack at its pin. A net still
+  # over after that is routed once more with Metal3 closed as well, since on release 1.2's first
+  # build the change 1 net a1_class_2 then reached 229 on a horizontal Metal3 run (limit 200). The
+  # nets come from the checker's own report, since the router may also have moved a net that the
+  # change did not touch.
+  foreach closed {{Metal2} {Metal2 Metal3}} {
+    if {![check_antennas]} break
+    tee -quiet -variable report {check_antennas -verbose}
+    set repaired {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} $report] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $repaired $name] < 0} {
         odb::dbWire_destroy [$net getWire]
         lappend repaired $name
       }
     }
-  }
-  if {[llength $repaired]} {
-    say "routed again with Metal2 closed: [join $repaired {, }]"
-    set_global_routing_layer_adjustment Metal2 1.0
+    if {![llength $repaired]} break
+    say "routed again with [join $closed { and }] closed: [join $repaired {, }]"
+    foreach layer $closed {
+      set_global_routing_layer_adjustment $layer 1.0
+    }
     global_route -allow_congestion
-    set_global_routing_layer_adjustment Metal2 [dict get $layer_adjustment Metal2]
+    foreach layer $closed {
+      set_global_routing_layer_adjustment $layer [dict get $layer_adjustment $layer]
+    }
     detailed_route {*}$route_options
   }
   say [format "routing time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
