@@ -17,10 +17,29 @@ VOLATILE = re.compile(
 
 
 def digest(path):
+    """Checksum of a result, with the write date of SPEF and GDS files left out."""
     sha = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
+    if path.suffix == ".spef":
+        with open(path, "rb") as handle:
+            for line in handle:
+                if not line.startswith(b"*DATE"):
+                    sha.update(line)
+    elif path.suffix == ".gds":
+        data = bytearray(path.read_bytes())
+        offset = 0
+        while offset + 4 <= len(data):
+            length = int.from_bytes(data[offset:offset + 2], "big")
+            if length < 4:
+                raise ValueError(f"{path}: bad record at byte {offset}")
+            # BGNLIB and BGNSTR hold the dates of last change and access
+            if data[offset + 2] in (0x01, 0x05):
+                data[offset + 4:offset + length] = bytes(length - 4)
+            offset += length
+        sha.update(data)
+    else:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                sha.update(block)
     return sha.hexdigest()
 
 
