@@ -601,9 +601,9 @@ if {$route} {
   # change did not touch.
   foreach closed {{Metal2} {Metal2 Metal3}} {
     if {![check_antennas]} break
-    tee -quiet -variable report {check_antennas -verbose}
+    tee -quiet -variable antenna_report {check_antennas -verbose}
     set repaired {}
-    foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} $report] {
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} $antenna_report] {
       set net [[ord::get_db_block] findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $repaired $name] < 0} {
         odb::dbWire_destroy [$net getWire]
