@@ -12,7 +12,7 @@ RESULTS = (".odb", ".v", ".def", ".gds", ".spef", ".segs")
 # lines whose figures are run times, dates, memory or process figures
 VOLATILE = re.compile(
     r"elapsed|runtime|run time|cpu time|cpu:|wall|peak memory|memory usage|\bmem(ory)?\b.*[kmg]b|"
-    r"time spent|logfile hash|date|\b\d{1,2}:\d{2}:\d{2}\b|seconds|\bsec\b|thread|pid",
+    r"time spent|routing time|\b\d+(\.\d+)? min\b|logfile hash|date|\b\d{1,2}:\d{2}:\d{2}\b|seconds|\bsec\b|thread|pid",
     re.IGNORECASE)
 
 
