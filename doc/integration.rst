@@ -42,6 +42,27 @@ databases, one corner to a session:
 Release 1.1's run 3 (runs/rel11_run3.rst) gave ``clk`` insertion 1.97 to 3.99 ns at the slow
 corner from the same flow; the views of run 4 replace it.
 
+Release 1.2, which changes only the flow, is not yet named. Its build 1 (runs/rel12_build.rst)
+passed ``signoff run --release`` for A0 and A1, and its views, written the same way, give:
+
+.. list-table:: release 1.2, build 1
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``clk`` insertion, earliest to latest clock pin, slow / typical / fast
+     - 1.78 to 3.62 ns / 1.18 to 2.33 ns / 0.80 to 1.55 ns
+   * - ``ring_clk`` insertion, slow / typical / fast
+     - 0.75 to 1.03 ns / 0.49 to 0.67 ns / 0.33 to 0.44 ns
+   * - registers of ``clk`` at the slow corner (clock report, 5% late derate)
+     - mean 3.323 ns, earliest 3.002 ns, latest 3.908 ns
+   * - power on the bench workload, typical corner
+     - 93.81 mW (about 78 mA at 1.2 V)
+   * - static drop, fed at every TopMetal1 pin shape
+     - 1.24 mV (0.10%) on VSS, 1.15 mV (0.10%) on VDD
+
+Until release 1.2 is named, integration uses release 1.1's views.
+
 Outline
 -------
 
