@@ -98,10 +98,25 @@ others fell by up to 0.17 ns. On the latest register's path the growth sits on o
    cell u_gate_winner/CLK -> GCLK                     slow 0.242 -> 0.312 (+0.069)
 
 The net was routed twice its estimated length, round the macro rows, and extracted three times the
-estimated capacitance. The tree stage's detour test only catches a load whose two L-shaped routes
+estimated capacitance. Over all nets above the leaves the routed length is 1.06 times the estimate
+and the growth of their wire delay averages -0.001 ns, but five nets were routed 1.5 to 2.4 times
+their estimate and carry the spread:
+
+::
+
+   upper most grown clknet_4_3_0_clk_regs                                0.047 -> 0.139 ns, routed 1126 um (0% Metal2/Metal3), estimate 556 um
+   upper most grown sram_clk_3                                           0.050 -> 0.136 ns, routed 1348 um (0% Metal2/Metal3), estimate 555 um
+   upper most grown clknet_4_9_0_u_spatial_conceal.pipeline_clk          0.031 -> 0.085 ns, routed 846 um (1% Metal2/Metal3), estimate 361 um
+   upper most grown clknet_5_7_0_clk_regs                                0.072 -> 0.119 ns, routed 1081 um (0% Metal2/Metal3), estimate 640 um
+   most grown sg13g2_buf_8    clknet_8_45_0_clk_regs                               +0.092 ns, load 153.2 -> 273.5 fF, wire 622 -> 848 um
+
+``sram_clk_3`` is the long wire of ``u_top_luma1``'s branch, which ends 0.747 ns ahead. The tree stage's detour test only catches a load whose two L-shaped routes
 both cross a macro, and the gate retaps had put clock gates on this buffer from up to 600 um away.
-The cause of the remaining miss is therefore the routed length of a few upper tree nets that
-carry retapped gates, not the wire model.
+The cause of the remaining miss is therefore the routed length of a few upper tree nets, most of
+them carrying retapped gates or an SRAM branch, not the wire model. The tree stage already routes
+the clock nets globally at its end (``clock_routes.segs``); measuring each net's routed length there
+against its estimate, and rebalancing the loads of the nets that come out much longer, is the next
+step. It was not tried.
 
 Repeat
 ------
