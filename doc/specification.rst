@@ -1477,3 +1477,9 @@ The design review table (Design review) gives the failing case behind each chang
      - a gate there saves no clock power, and a gate's enable has about 0.9 ns less of the cycle than a hold-multiplexer select
    * - the routed ECO keeps the wires of clock nets that it does not edit, and a third round runs when the second leaves a violation or a slow clock pin
      - a resized register cost its whole leaf net a new route, and on release 1.1's run 3 the second round's antenna diodes and detours left a register output at 381 fF and four clock pins over 150 ps at sign-off
+   * - release 1.2 sizes before it buffers to cure load, rather than splitting every net near its limit
+     - the plan took every cell size to have the same 300 fF limit, but the kit's output limit doubles with each drive size (300 fF for ``sg13g2_buf_1``, 1.2 pF for ``sg13g2_buf_4``)
+   * - release 1.2 keeps the SRAM window of 0.9 to 1.1 ns and 0.3 ns for every macro
+     - the paths leave that window for all twelve (SRAM paths); the four macros whose input hold wants more than 0.3 ns at the fast corner are mended by the flow's hold repair
+   * - release 1.2 gives long SRAM input wires strong drivers at placement
+     - the worst setup endpoint and the worst slew of release 1.1 were SRAM inputs behind weak buffers on wires of 400 to 800 um
