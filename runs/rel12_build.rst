@@ -116,7 +116,23 @@ The cause of the remaining miss is therefore the routed length of a few upper tr
 them carrying retapped gates or an SRAM branch, not the wire model. The tree stage already routes
 the clock nets globally at its end (``clock_routes.segs``); measuring each net's routed length there
 against its estimate, and rebalancing the loads of the nets that come out much longer, is the next
-step. It was not tried.
+step. It was not tried. How much of the growth a global route shows was measured on build 1's
+global-route stage: its database and routes (``routes.segs``), timed with ``estimate_parasitics
+-global_routing`` after the constraints, give
+
+::
+
+   global-route estimate clk slow mean 3.246 earliest 2.910 latest 3.593 skew 0.683
+   global-route estimate clk fast mean 1.360 earliest 1.260 latest 1.526 skew 0.266
+   sram u_filter_sequencer.u_side_row.u_macro slow advance 1.191
+   sram u_filter_sequencer.u_top_luma1.u_macro slow advance 0.820
+
+Register by register, each arrival's move from the tree's estimate to the global-route estimate
+correlates at 0.67 with its move to the final database (spread 0.065 against 0.101 ns; the
+latest register ``b_fail`` is +0.210 ns on the tree's estimate, +0.347 on the global route and
++0.585 final), and ``u_side_row``'s early branch already shows there. A tree balanced on its own
+global route would therefore see about two thirds of the growth. This measurement used a one-off
+script that is not part of the flow.
 
 Repeat
 ------
