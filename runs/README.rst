@@ -320,6 +320,25 @@ buffers and ties.
      - not run
      - not measured
      - 45,279 synthesized
+   * - `rel12_build`_, global route after repair
+     - release 1.2 build 1 (11511c4), the same in build 2
+     - -0.546
+     - -5.379
+     - +0.056
+     - 0 gcells; S1 gaps 92% and 111% of Metal2
+     - not run
+     - not measured
+     - 45,279 synthesized
+   * - `rel12_build`_, final database
+     - three routed ECO rounds, A1 at 10c6150, ``signoff run --release`` of A0 and A1 on the
+       committed record
+     - +0.410
+     - 0
+     - +0.072
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,747,670 um2 of cells, 6.59 m of wire
+     - 45,279 synthesized
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -339,6 +358,7 @@ buffers and ties.
 .. _rel11_run3: rel11_run3.rst
 .. _unit_sides: unit_sides.rst
 .. _rel11_run4: rel11_run4.rst
+.. _rel12_build: rel12_build.rst
 .. _tree_slew: tree_slew.rst
 
 Records
@@ -409,3 +429,6 @@ Records
   routed database, traced register by register on the tree trial and on release 1.1's run 4.
 - `tree_rel12 <tree_rel12.rst>`_: the tree stage of release 1.2 built up trial by trial on run 4's
   placement, its repeat from one placement database, and the crashes met on the way.
+- `rel12_build <rel12_build.rst>`_: two clean builds of release 1.2's flow compared stage by stage,
+  the record made on build 1, ``signoff run --release`` of both revisions, and the clock budget's
+  remaining miss traced to a few upper clock nets.
