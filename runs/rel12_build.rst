@@ -131,8 +131,11 @@ Register by register, each arrival's move from the tree's estimate to the global
 correlates at 0.67 with its move to the final database (spread 0.065 against 0.101 ns; the
 latest register ``b_fail`` is +0.210 ns on the tree's estimate, +0.347 on the global route and
 +0.585 final), and ``u_side_row``'s early branch already shows there. A tree balanced on its own
-global route would therefore see about two thirds of the growth. This measurement used a one-off
-script that is not part of the flow.
+global route would therefore see about two thirds of the growth. The tree stage's own database,
+timed the same way on the clock nets that the stage routes alone (``clock_routes.segs``), gives the
+same figures (skew 0.682 and 0.266 ns, ``u_side_row`` 1.190 ns, ``u_top_luma1`` 0.834 ns), so the
+tree stage can judge itself on that estimate before it writes its database. These measurements used
+a one-off script that is not part of the flow.
 
 Repeat
 ------
