@@ -7,6 +7,62 @@ read_sdc constraints/conceal_deblock.sdc
 set out $build/cts
 file mkdir $out
 
+# Every correction below is timed by estimate: on the placement estimate until the clock nets are
+# routed globally at the end of the stage, and then on their global routes, which are brought up to
+# date incrementally after each edit (see "the tree on its own global route").
+set clock_estimate placement
+proc estimate {} {
+  if {$::clock_estimate eq "placement"} {
+    estimate_parasitics -placement
+    return
+  }
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# insert_buffer keeps the resizer's parasitics up to date, which it can only do on the placement
+# estimate (EST-0104 on global routes), so buffers are inserted on that estimate and timed after.
+proc parasitics_for_insertion {} {
+  if {$::clock_estimate ne "placement"} {
+    estimate_parasitics -placement
+  }
+}
+
+# Legalization. Once the clock nets are routed, the router follows every cell that moves and knows
+# only the clock nets: a moved register or clock gate, which also has signal pins, stopped the
+# router (segmentation fault in addDirtyNet). So on global routes only the cells whose every signal
+# pin is on a clock net (the tree's buffers) may move, and the others are held in place meanwhile.
+proc legalize {} {
+  set held {}
+  if {$::clock_estimate ne "placement"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set clock 0
+      set other 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK"} {
+          set clock 1
+        } else {
+          set other 1
+        }
+      }
+      if {$other || !$clock} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # the SRAM clock pins leave the register tree
 set sram_pins {}
 foreach inst [sram_instances] {
@@ -183,7 +239,7 @@ foreach gate $gates {
   puts "[$gate getName]: [llength $loads] registers on the gate's own net, buffered"
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate
 
 proc clock_buffers {net} {
   set found {}
@@ -557,13 +613,13 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 
-estimate_parasitics -placement
+estimate
 reparent_detours [list [[$block findBTerm clk] getNet]] clk
 reparent_detours [list [[$block findBTerm ring_clk] getNet]] ring_clk
 # A gated tree has few buffers, and a load that moved to one of them across the die in a trial saw a
 # slew of over 1 ns, so a load below a gate moves only to a buffer nearer than its old driver.
 reparent_detours [lmap gate $gates {[$gate findITerm GCLK] getNet}] clk 1.0
-estimate_parasitics -placement
+estimate
 
 # clock gates onto the tree
 # The tree builder clocks every clock gate from the short tree that it builds for macros, about 2 ns
@@ -626,7 +682,7 @@ foreach gate $gates {
   [$gate findITerm CLK] disconnect
 }
 puts "macro tree removed: [remove_idle_buffers [[$block findBTerm clk] getNet]] buffers"
-estimate_parasitics -placement
+estimate
 set table [tap_table]
 foreach gate $gates {
   set depth [expr {[dict exists $depths $gate] ? [dict get $depths $gate] : 0.0}]
@@ -636,7 +692,7 @@ foreach gate $gates {
   }
   [$gate findITerm CLK] connect [[$tap findITerm X] getNet]
 }
-estimate_parasitics -placement
+estimate
 
 # gated subtrees off the mean
 # Taps come in steps of about 0.24 ns. A gate whose registers land more than 0.1 ns from the register
@@ -720,7 +776,7 @@ proc retap_gates {rounds} {
     if {$moved + $delayed == 0} break
     remove_idle_buffers [[$block findBTerm clk] getNet]
     global_connect
-    estimate_parasitics -placement
+    estimate
   }
 }
 retap_gates 4
@@ -792,7 +848,7 @@ proc balance_subtrees {rounds} {
         $count($node) [expr {$mean - $total($node) / $count($node)}]]
     }
     global_connect
-    estimate_parasitics -placement
+    estimate
   }
 }
 balance_subtrees 5
@@ -886,7 +942,7 @@ proc advance_subtrees {rounds} {
       puts [format "round %d: %s, %d registers %.3f ns after the mean, %s" $round [$node getName] \
         $count($node) $lateness $action]
     }
-    estimate_parasitics -placement
+    estimate
   }
 }
 advance_subtrees 4
@@ -906,7 +962,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "clock pin slew: $sized drivers to sg13g2_buf_16"
-estimate_parasitics -placement
+estimate
 
 # slowest register clock pin on a net, at the slow corner
 set tree_pin_slew 0.13
@@ -983,7 +1039,7 @@ proc retap_registers {rounds} {
       puts "register round $round: $outliers registers more than 0.2 ns from the mean, none moved"
       break
     }
-    estimate_parasitics -placement
+    estimate
     set refused 0
     foreach {iterm old_net key} $moves {
       if {[net_pin_slew [$iterm getNet]] > $tree_pin_slew} {
@@ -996,7 +1052,7 @@ proc retap_registers {rounds} {
     set moves {}
     puts "register round $round: $outliers registers more than 0.2 ns from the mean, $moved moved, $refused of them back for slew"
     if {$refused} {
-      estimate_parasitics -placement
+      estimate
     }
     if {$moved == $refused} break
   }
@@ -1008,7 +1064,7 @@ retap_registers 3
 # macro in the way. Near the macros the tree's levels lie 0.3 to 1 ns from the target, so the branch
 # is then brought to an advance of 1.0 ns by a chain of delay stages in front of the buffer, and the
 # last 60 ps by the buffer's size.
-estimate_parasitics -placement
+estimate
 set register_mean [register_mean]
 puts "register mean arrival [format %.3f $register_mean] ns at the slow corner"
 set taps [tree_taps]
@@ -1083,7 +1139,7 @@ foreach {inst clock_pins} $sram_pins {
   incr index
 }
 global_connect
-estimate_parasitics -placement
+estimate
 
 # one more sg13g2_buf_2 stage at the head of a branch's chain
 proc add_stage {buffer} {
@@ -1187,7 +1243,7 @@ proc balance_srams {rounds} {
       incr changed
     }
     global_connect
-    estimate_parasitics -placement
+    estimate
     if {!$changed} break
   }
   fine_tune_srams
@@ -1224,7 +1280,7 @@ proc fine_tune_srams {} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       foreach leaf_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
         $leaf swapMaster [[ord::get_db] findMaster $leaf_size]
-        estimate_parasitics -placement
+        estimate
         set error [expr {abs($register_mean - [arrival $pin slow] - $sram_advance)}]
         if {$fast_mean - [arrival $pin fast] < 0.33} {
           set error [expr {$error + 1.0}]
@@ -1242,7 +1298,7 @@ proc fine_tune_srams {} {
     $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     puts [format "%s: %s at the tap, %s at the macro, %.3f ns from the target" [$inst getName] {*}$best $best_error]
   }
-  estimate_parasitics -placement
+  estimate
 }
 balance_srams 12
 
@@ -1255,7 +1311,7 @@ set_placement_padding -global -left 0 -right 0
 set ::clock_tree_built 1
 tee -file $out/sdc.log {read_sdc constraints/conceal_deblock.sdc}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate
 # The delay stages were placed on their gates, so legalization moves them a little.
 retap_gates 2
 retap_registers 2
@@ -1288,6 +1344,7 @@ proc delay_early_registers {rounds} {
       }
     }
     if {![llength $groups]} break
+    parasitics_for_insertion
     foreach group $groups {
       lassign $group name x y group_pins
       insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net $name] -load_pins $group_pins \
@@ -1295,7 +1352,7 @@ proc delay_early_registers {rounds} {
       [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
     }
     puts "early register round $round: [llength $groups] groups more than 0.2 ns ahead of the mean, each behind an sg13g2_buf_4"
-    estimate_parasitics -placement
+    estimate
   }
 }
 delay_early_registers 3
@@ -1314,7 +1371,7 @@ set_placement_padding -global -left 0 -right 0
 
 # The SRAM branches are balanced once more on the legal rows, since repair and legalization moved
 # one of them 0.1 ns out of its window in run 4.
-estimate_parasitics -placement
+estimate
 set register_mean [register_mean]
 balance_srams 4
 set_placement_padding -global -left 1 -right 1
@@ -1328,7 +1385,7 @@ delay_early_registers 2
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-estimate_parasitics -placement
+estimate
 
 # register clock pin slew, the tree's last edit
 # Register clock pins over 0.13 ns at the slow corner get a buffer of their own for each group of
@@ -1349,68 +1406,232 @@ proc slow_register_pins {} {
   return $found
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  set slow [slow_register_pins]
-  if {![llength $slow]} break
-  set groups {}
-  set worst 0.0
-  set resized {}
-  foreach {pin slew} $slow {
-    set worst [expr {max($worst, $slew)}]
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [[$iterm getNet] getName]
-    set driver [driver_of [$iterm getNet]]
-    if {$driver ne "" && [string match clkbuf_slew* [$driver getName]]} {
-      if {[[$driver getMaster] getName] ne "sg13g2_buf_16" && [lsearch -exact $resized $driver] < 0} {
-        lappend resized $driver
+proc repair_pin_slew {} {
+  global tree_pin_slew
+  for {set round 0} {$round < 3} {incr round} {
+    set slow [slow_register_pins]
+    if {![llength $slow]} break
+    set groups {}
+    set worst 0.0
+    set resized {}
+    set relocated {}
+    set listed 0
+    foreach {pin slew} $slow {
+      set worst [expr {max($worst, $slew)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [[$iterm getNet] getName]
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [incr listed] <= 20} {
+        puts [format "  %s %.3f ns, driver %s %s %.0f um away" [get_full_name $pin] $slew [$driver getName] \
+          [[$driver getMaster] getName] [expr {1000.0 * [distance [center $driver] [center [$iterm getInst]]]}]]
       }
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] group_net group_x group_y group_pins
-      if {$group_net eq $net && [llength $group_pins] < 8 && abs($x - $group_x) + abs($y - $group_y) <= [um 40]} {
-        lset groups $index 3 [concat $group_pins [list $pin]]
-        set placed 1
-        break
+      if {$driver ne "" && [string match clkbuf_slew* [$driver getName]]} {
+        if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+          if {[lsearch -exact $resized $driver] < 0} {
+            lappend resized $driver
+          }
+        } elseif {[distance [center $driver] [center [$iterm getInst]]] > 0.04 && [lsearch -exact $relocated $driver] < 0} {
+          # legalization took the slew buffer away from its registers: it goes back to their middle
+          lappend relocated $driver
+        }
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_net group_x group_y group_pins
+        if {$group_net eq $net && [llength $group_pins] < 8 && abs($x - $group_x) + abs($y - $group_y) <= [um 40]} {
+          lset groups $index 3 [concat $group_pins [list $pin]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $net $x $y [list $pin]]
       }
     }
-    if {!$placed} {
-      lappend groups [list $net $x $y [list $pin]]
+    parasitics_for_insertion
+    foreach group $groups {
+      lassign $group name x y group_pins
+      set px 0.0
+      set py 0.0
+      foreach pin $group_pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] ix iy
+        set px [expr {$px + $ix / [llength $group_pins]}]
+        set py [expr {$py + $iy / [llength $group_pins]}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] -load_pins $group_pins \
+        -location [list [ord::dbu_to_microns [expr {round($px)}]] [ord::dbu_to_microns [expr {round($py)}]]] \
+        -buffer_name clkbuf_slew -net_name clknet_slew
+      [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
     }
-  }
-  foreach group $groups {
-    lassign $group name x y group_pins
-    set px 0.0
-    set py 0.0
-    foreach pin $group_pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] ix iy
-      set px [expr {$px + $ix / [llength $group_pins]}]
-      set py [expr {$py + $iy / [llength $group_pins]}]
+    # sizes change after the insertions, since a cell swapped in the database between two of them
+    # leaves the resizer's parasitics inconsistent (EST-0104)
+    foreach driver $resized {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] -load_pins $group_pins \
-      -location [list [ord::dbu_to_microns [expr {round($px)}]] [ord::dbu_to_microns [expr {round($py)}]]] \
-      -buffer_name clkbuf_slew -net_name clknet_slew
-    [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+    foreach driver $relocated {
+      set px 0.0
+      set py 0.0
+      set loads {}
+      foreach load [[[$driver findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] ix iy
+        set px [expr {$px + $ix / [llength $loads]}]
+        set py [expr {$py + $iy / [llength $loads]}]
+      }
+      $driver setLocation [expr {round($px)}] [expr {round($py)}]
+    }
+    puts [format "clock pin slew round %d: %d register clock pins over %.2f ns (worst %.3f ns), %d groups buffered, %d slew buffers to sg13g2_buf_16, %d moved back to their registers" \
+      $round [expr {[llength $slow] / 2}] $tree_pin_slew $worst [llength $groups] [llength $resized] [llength $relocated]]
+    legalize
+    estimate
   }
-  # sizes change after the insertions, since a cell swapped in the database between two of them
-  # leaves the resizer's parasitics inconsistent (EST-0104)
-  foreach driver $resized {
-    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-  }
-  puts [format "clock pin slew round %d: %d register clock pins over %.2f ns (worst %.3f ns), %d groups buffered, %d slew buffers to sg13g2_buf_16" \
-    $round [expr {[llength $slow] / 2}] $tree_pin_slew $worst [llength $groups] [llength $resized]]
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  estimate_parasitics -placement
 }
+repair_pin_slew
 set slow [slow_register_pins]
-puts "register clock pins over $tree_pin_slew ns at the slow corner after the tree: [expr {[llength $slow] / 2}]"
+puts "register clock pins over $tree_pin_slew ns at the slow corner on the placement estimate: [expr {[llength $slow] / 2}]"
+
+# the tree on its own global route
+# On release 1.2's build 1 the tree met the budget on the placement estimate (skew 0.484 and 0.274
+# ns) and missed it routed (0.907 and 0.376 ns, two SRAM branches out of their window). Five upper
+# clock nets were routed round the macro rows at 1.5 to 2.4 times their estimated length, and the
+# clock nets that this stage routes alone at its end already had those lengths (1,138 against
+# 1,126 um routed for clknet_4_3_0_clk_regs). Timed on those global routes, the tree gave skew
+# 0.682 and 0.266 ns, and each register's move from the placement estimate to the global route
+# correlated at 0.67 with its move to the final database (runs/rel12_build.rst). So the clock nets
+# are routed here first, the tree is timed on its global routes, and the corrections above run
+# again on that estimate, each edit routed incrementally before the next measurement. The tree's
+# non-default rules (double spacing) go first: with them the router ran 150 congestion iterations,
+# dropping one rule at a time, and still had overflow. The router routes only the nets named to it
+# for the rest of a session, so the signal nets wait for the next stage.
+proc clock_nets {} {
+  return [concat [tree_nets clk] [tree_nets ring_clk]]
+}
+foreach net [$block getNets] {
+  $net setNonDefaultRule NULL
+}
+foreach net [clock_nets] {
+  $net setSigType CLOCK
+  grt::add_net_to_route $net
+}
+# the global route's reserves
+foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion -verbose
+set clock_estimate groute
+estimate_parasitics -global_routing
+
+# register skew, the SRAM advance and the gated subtrees' landings at both corners
+proc tree_figures {label} {
+  global sram_buffers out
+  lassign [::clock_arrival::measure clk] name latencies means
+  set lines {}
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $latencies {
+      lappend times [expr {[dict get $corners $corner] * 1e9}]
+    }
+    set mean [expr {[dict get $means $corner] * 1e9}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%s clk %s: mean %.3f earliest %.3f latest %.3f skew %.3f ns" $label $corner \
+      $mean $earliest $latest [expr {$latest - $earliest}]]
+    set advances {}
+    foreach {inst buffer clock_pins} $sram_buffers {
+      set pin [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]
+      lappend advances [expr {$mean - [arrival $pin $corner]}]
+    }
+    lappend lines [format "%s clk %s: SRAM advance %.3f to %.3f ns" $label $corner \
+      [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+  }
+  lassign [gated_landings] mean ungated landings
+  set worst 0.0
+  set worst_gate ""
+  dict for {gate landing} $landings {
+    set offset [expr {[lindex $landing 1] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_gate [$gate getName]
+    }
+  }
+  lappend lines [format "%s clk slow: worst gated subtree %+.3f ns from the mean (%s)" $label $worst $worst_gate]
+  set file [open $out/tree_groute.txt a]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+file delete $out/tree_groute.txt
+tree_figures "global route, before"
+
+global_route -start_incremental
+advance_subtrees 3
+balance_subtrees 3
+retap_gates 3
+retap_registers 2
+delay_early_registers 2
+set register_mean [register_mean]
+set taps [tree_taps]
+balance_srams 6
+legalize
+estimate
+repair_pin_slew
+global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
+estimate_parasitics -global_routing
+tree_figures "global route, after"
+set slow [slow_register_pins]
+puts "register clock pins over $tree_pin_slew ns at the slow corner on the global route: [expr {[llength $slow] / 2}]"
+
+# The incremental routes include the few signal nets whose cells legalization moved. Only the clock
+# nets' routes are kept for the next stage, which routes the signal nets round them, and every clock
+# net of two pins or more must have one.
+write_global_route_segments $out/all_routes.segs
+set kept [dict create]
+foreach net [clock_nets] {
+  dict set kept [$net getName] 1
+}
+set file [open $out/clock_routes.segs w]
+set keep 0
+set found [dict create]
+foreach line [split [read [open $out/all_routes.segs]] \n] {
+  if {$line eq ""} continue
+  if {[llength $line] == 1 && $line ni {( )}} {
+    # the line is the name as written, escapes included
+    set name [string trim $line]
+    set keep [dict exists $kept $name]
+    if {$keep} {
+      dict set found $name 1
+    }
+  }
+  if {$keep} {
+    puts $file $line
+  }
+}
+close $file
+file delete $out/all_routes.segs
+set unrouted {}
+foreach net [clock_nets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![dict exists $found [$net getName]]} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] clock nets without a global route: [lrange $unrouted 0 9]"
+}
+puts "clock routes: [dict size $found] clock nets written"
+set clock_estimate placement
+estimate_parasitics -placement
+
 global_connect
 tee -file $out/check_placement.txt {check_placement -verbose}
-estimate_parasitics -placement
+estimate
 
 file delete $out/timing.txt
 foreach command {
@@ -1433,25 +1654,5 @@ foreach corner {slow fast} {
   }
 }
 tee -file $out/area.txt report_design_area
-
-# clock routes
-# The clock nets are routed here on their own, and the global route of the next stage routes the
-# signal nets round them. The router routes only the nets named to it for the rest of a session, so
-# the clock nets get this session. The tree's non-default rules (double spacing) go first: with them
-# the router ran 150 congestion iterations, dropping one rule at a time, and still had overflow.
-set clock_nets [concat [tree_nets clk] [tree_nets ring_clk]]
-foreach net [$block getNets] {
-  $net setNonDefaultRule NULL
-}
-foreach net $clock_nets {
-  $net setSigType CLOCK
-  grt::add_net_to_route $net
-}
-# the global route's reserves
-foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -allow_congestion -verbose
-write_global_route_segments $out/clock_routes.segs
 
 write_stage cts

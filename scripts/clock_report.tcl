@@ -6,17 +6,28 @@ if {![file readable $build/$stage/$design_name.odb]} {
 read_stage $stage
 set block [ord::get_db_block]
 source flow/rc.tcl
-# routed stages are timed on their extraction at each corner, earlier ones on the placement estimate;
+# routed stages are timed on their extraction at each corner, the tree stage on its clock nets' global
+# routes and earlier ones on the placement estimate;
 # the SDC is read once the parasitics are in, since its port reference is the register nearest the mean
 source flow/parasitics.tcl
 if {[file readable [spef_path $stage slow]]} {
   read_constraints_routed $stage
 } else {
-  estimate_parasitics -placement
+  # the tree stage judges its tree on the global routes of the clock nets that it routes alone
+  set estimate -placement
+  if {$stage eq "cts"} {
+    set routes $build/cts/clock_routes.segs
+    if {![file readable $routes]} {
+      fail "no clock routes at $routes"
+    }
+    read_global_route_segments $routes
+    set estimate -global_routing
+  }
+  estimate_parasitics $estimate
   set ::clock_tree_built 1
   read_sdc constraints/conceal_deblock.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
 }
 sta::worst_slack_cmd max
 set failures {}
