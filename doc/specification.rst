@@ -1105,7 +1105,22 @@ it drives and is driven by, and the tree is legalized before any arrival is meas
    series. SRAM clock pins keep their branches. The database that the stage writes has no
    register clock pin over 0.13 ns on its own estimate, so that routing leaves them under sign-off's
    150 ps without the clock-pin buffers of the routed ECO, which made the latest registers of
-   release 1.1 (126 buffers on run 4, their registers 0.57 ns later on average).
+   release 1.1 (126 buffers on run 4, their registers 0.57 ns later on average). A slew buffer that is
+   already ``sg13g2_buf_16`` and still has a slow pin goes back to the middle of its registers, since
+   legalization can take it away from them.
+9. The tree is then timed on its own global route. On release 1.2's build 1 it met the budget on
+   the placement estimate (0.484 and 0.274 ns of skew) and missed it routed (0.907 and 0.376 ns,
+   two SRAM branches out of the window): five upper clock nets were routed round the macro rows at
+   1.5 to 2.4 times their estimated length, and the global route that the stage makes for its
+   clock nets already had those lengths (1,138 um against 1,126 um routed for
+   ``clknet_4_3_0_clk_regs``). Timed on those routes, the same tree gave 0.682 and 0.266 ns, and
+   each register's move from the placement estimate to the global route correlated at 0.67 with
+   its move to the final database. So the clock nets are routed globally, alone, and steps 4, 2, 3,
+   7, 6 and 8 run again on that estimate, in that order, each edit routed incrementally before the
+   next measurement. While the clock nets are routed, legalization moves only the tree's buffers and
+   holds every cell with a signal pin in place, since the router follows moved cells and knows only
+   the clock nets. The clock nets' routes are what the stage writes for global routing, and
+   ``scripts/clock_report.tcl`` judges the tree stage on them.
 
 .. list-table:: clock tree of run 3, after the tree (placement parasitics) and on the detailed route
    :header-rows: 1
@@ -1481,5 +1496,7 @@ The design review table (Design review) gives the failing case behind each chang
      - the plan took every cell size to have the same 300 fF limit, but the kit's output limit doubles with each drive size (300 fF for ``sg13g2_buf_1``, 1.2 pF for ``sg13g2_buf_4``)
    * - release 1.2 keeps the SRAM window of 0.9 to 1.1 ns and 0.3 ns for every macro
      - the paths leave that window for all twelve (SRAM paths); the four macros whose input hold wants more than 0.3 ns at the fast corner are mended by the flow's hold repair
+   * - release 1.2 balances the tree a second time on the global routes of its clock nets, and the tree stage is judged on them
+     - build 1's tree met the budget on the placement estimate and missed it routed, because a few upper clock nets were routed round the macro rows at up to 2.4 times their estimated length, which the clock nets' own global route already showed
    * - release 1.2 gives long SRAM input wires strong drivers at placement
      - the worst setup endpoint and the worst slew of release 1.1 were SRAM inputs behind weak buffers on wires of 400 to 800 um
