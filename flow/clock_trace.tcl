@@ -7,16 +7,27 @@ read_stage $stage
 set block [ord::get_db_block]
 source flow/rc.tcl
 
-# timing as the clock report takes it: extraction on routed stages, the placement estimate before
+# timing as the clock report takes it: extraction on routed stages, the clock nets' global routes at
+# the tree stage, the placement estimate before
 source flow/parasitics.tcl
 if {[file readable [spef_path $stage slow]]} {
   read_constraints_routed $stage
 } else {
-  estimate_parasitics -placement
+  set estimate -placement
+  if {$stage eq "cts"} {
+    set routes $build/cts/clock_routes.segs
+    if {![file readable $routes]} {
+      fail "no clock routes at $routes"
+    }
+    read_global_route_segments $routes
+    clock_via_resistance
+    set estimate -global_routing
+  }
+  estimate_parasitics $estimate
   set ::clock_tree_built 1
   read_sdc constraints/conceal_deblock.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
 }
 sta::worst_slack_cmd max
 

@@ -1423,14 +1423,14 @@ proc repair_pin_slew {} {
       set driver [driver_of [$iterm getNet]]
       if {$driver ne "" && [incr listed] <= 20} {
         puts [format "  %s %.3f ns, driver %s %s %.0f um away" [get_full_name $pin] $slew [$driver getName] \
-          [[$driver getMaster] getName] [expr {1000.0 * [distance [center $driver] [center [$iterm getInst]]]}]]
+          [[$driver getMaster] getName] [distance [center $driver] [center [$iterm getInst]]]]
       }
       if {$driver ne "" && [string match clkbuf_slew* [$driver getName]]} {
         if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
           if {[lsearch -exact $resized $driver] < 0} {
             lappend resized $driver
           }
-        } elseif {[distance [center $driver] [center [$iterm getInst]]] > 0.04 && [lsearch -exact $relocated $driver] < 0} {
+        } elseif {[distance [center $driver] [center [$iterm getInst]]] > 40 && [lsearch -exact $relocated $driver] < 0} {
           # legalization took the slew buffer away from its registers: it goes back to their middle
           lappend relocated $driver
         }
@@ -1525,6 +1525,7 @@ foreach {layer adjustment} {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
 }
 global_route -congestion_iterations 50 -allow_congestion -verbose
 set clock_estimate groute
+clock_via_resistance
 estimate_parasitics -global_routing
 
 # register skew, the SRAM advance and the gated subtrees' landings at both corners

@@ -26,3 +26,16 @@ foreach {corner factor} $estimate_scale {
   set_wire_rc -corner $corner -clock -resistance 1.77e-3 -capacitance [dict get $clock_capacitance $corner]
   set_wire_rc -corner $corner -signal -resistance $signal_resistance -capacitance [expr {$signal_capacitance * $factor}]
 }
+
+# Via resistance on the clock nets' global routes. The platform's table gives every cut 2 ohm, where
+# the tech LEF and the routed extraction give 20 ohm (4 ohm for TopVia1). On release 1.2's trial of
+# the tree balanced on its global routes, the clock nets above the leaves extracted 1.80 ohm/um
+# against 0.66 ohm/um on that estimate, with about 13 cuts a net, and the difference follows each
+# net's cuts and load rather than the register (runs/rel12_tree_groute.rst). The tree stage times its
+# global routes with the cut resistance of the tech LEF; signal nets keep the platform's table.
+proc clock_via_resistance {} {
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 20.0e-3
+  }
+  set_layer_rc -via TopVia1 -resistance 4.0e-3
+}

@@ -21,6 +21,7 @@ if {[file readable [spef_path $stage slow]]} {
       fail "no clock routes at $routes"
     }
     read_global_route_segments $routes
+    clock_via_resistance
     set estimate -global_routing
   }
   estimate_parasitics $estimate
