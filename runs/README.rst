@@ -430,5 +430,8 @@ Records
 - `tree_rel12 <tree_rel12.rst>`_: the tree stage of release 1.2 built up trial by trial on run 4's
   placement, its repeat from one placement database, and the crashes met on the way.
 - `rel12_build <rel12_build.rst>`_: two clean builds of release 1.2's flow compared stage by stage,
-  the record made on build 1, ``signoff run --release`` of both revisions, and the clock budget's
-  remaining miss traced to a few upper clock nets.
+  the record made on build 1, ``signoff run --release`` of both revisions, the clock budget's
+  remaining miss traced to a few upper clock nets, and one clean ``make signoff`` of 4717871.
+- `rel12_tree_groute <rel12_tree_groute.rst>`_: the tree balanced again on its clock nets' global
+  routes (build 3), the growth left to the clock nets' via resistance, and the same with the tech
+  LEF's cut resistance (build 4).

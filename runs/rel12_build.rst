@@ -170,6 +170,58 @@ logs once run times, dates and paths are left out. Only the write dates inside t
 files differ, which the comparison leaves out. The comparison was seen to fail on two different
 builds (release 1.1's run 4 against the tree trial, which part at the tree stage).
 
+Clean build of 4717871
+----------------------
+
+One clean ``make -j2 signoff`` of commit 4717871, whose flow is build 1's with A1 at 10c6150 and
+the record of 018310a, ran in a new clone with an empty build folder and an empty ``HOME``, at the
+default of 7 threads, from 21:04 to 01:39: A0's GDS at 23:07, A1's at 23:23, sign-off of A0 until 00:26 and of A1 until
+01:28, with another build beside it at 7 threads throughout. Its closing lines:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS conceal_deblock: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS conceal_deblock_a1: 31 passed; not applicable: rebuilt, levels, faults
+   scan shift PASS
+   check_floorplan: PASS
+   FAIL: clk register skew 0.907 ns at the slow corner, over 0.60 ns
+   FAIL: clk register skew 0.376 ns at the fast corner, over 0.30 ns
+   FAIL: u_filter_sequencer.u_side_row.u_macro/A_CLK is 1.209 ns ahead at the slow corner
+   FAIL: u_filter_sequencer.u_top_luma1.u_macro/A_CLK is 0.747 ns ahead at the slow corner
+   reset xcheck PASS
+   PASS: 17 front-end layers and Cont identical
+   PASS: every change within 30 spare cells, no cell added, removed, moved or resized, fill unchanged
+   make: *** [Makefile:126: signoff] Error 1
+
+So sign-off passes A0 and A1 with the committed record, and every own script passes but the clock
+report, which fails on A0 and A1 as it did on build 1 (the four gated subtrees too), and
+``make signoff`` exits with an error. Sign-off's figures equal build 1's: setup +0.410 ns, hold
++0.072 ns, power 93.80 mW, cell area 1,747,672 um2, clock skew 0.907 ns, port skew 0.283 ns,
+clock-pin slew 88.5 ps.
+
+``make compare-builds SECOND=<build 1>``:
+
+::
+
+   stage       results  same  logs  same  first difference
+   place             3     3     9     8  place.log line 43: '[INFO DPL-0020] Mirrored 31027 instances' / '[INFO DPL-0020] Mirrored 31026 instances'
+   cts               2     2     8     8
+   ...
+   final             6     6     8     8  files differ: ['clock_report.log']
+   a1/final          6     6     9     9  files differ: ['clock_report.log']
+   FAIL: the builds part at stage place
+
+Every database, netlist, DEF, GDS and SPEF is the same as build 1's at every stage; the clock
+report logs exist only in this build, since build 1 ran its own checks one by one. One log line
+differs: ``optimize_mirroring`` in ``flow/dplace.tcl`` mirrored 31,027 instances here and 31,026
+in builds 1 and 2 (HPWL after 4,658,216.5 against 4,658,225.0 um), from the same stitched
+database at the same thread count. That is a stage of the installed tools that does not repeat on
+identical input. The placement database written after it is the same, since the later repair and
+legalization of ``flow/dplace.tcl`` come to the same cells, so no later stage sees the
+difference; it is listed as a tool fault in the README.
+
 A1
 --
 
