@@ -69,6 +69,27 @@ window, where build 1 missed by 0.153 and 0.109 ns. The routed ECO added no cloc
 flow's final figures: setup +0.232 ns and hold +0.050 ns on its extraction, worst slew 89.4% and
 load 89.7% of their limits at the slow corner, no pin over 95%.
 
+``signoff run signoff/conceal_deblock.toml`` on build 3's final database of A0, with build 1's
+record, was stopped during its DRC decks to free the cores for the landing run; every check that
+had reported by then passed, the record and goals checks had not run, and A1 was not built:
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   ...
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  slack        39 of 39 items passed, 208 s
+   PASS  corners      12 of 12 items passed, 212 s
+   PASS  constrained  19 of 19 items passed, 427 s
+   PASS  exceptions   3 of 3 items passed, 428 s
+   PASS  clocks       16 of 16 items passed, 428 s
+   ...
+   PASS  ir           2 of 2 items passed, 727 s
+   PASS  mutants      2 of 2 items passed, 810 s
+   PASS  rtl          7 of 7 items passed, 852 s
+   PASS  lvs          12 of 12 items passed, 983 s
+
 .. image:: pictures/route_rel12_build3.png
    :width: 360
 
@@ -123,3 +144,13 @@ With the vias the same tree reads 0.10 ns later on average (3.348 against 3.245 
 3's final mean of 3.330 ns. The tree stage's clock report passed: insertion 3.360 and 1.465 ns,
 skew 0.404 and 0.243 ns, SRAM advance 0.943 to 1.077 ns slow and 0.348 to 0.449 ns fast, worst
 clock-pin slew 0.128 ns, no register pin over 0.130 ns.
+
+Global route after that tree: no overflow, -0.342 ns setup and +0.065 ns hold after repair on the
+global-route estimate (build 3: -0.315 and +0.055 ns), 4,993 clock nets kept as the tree stage
+routed them. Detailed routing started at 01:00 and, at 02:15, was still in its first run, held at
+80 violations from its sixth iteration on (build 3's first run ended with none after six), while
+the clean build's sign-off, build 3's sign-off and the CI run shared the machine. The build did not
+reach its final database before the landing, so build 4 has no final clock figures yet. Its
+databases up to global route sit in the build cache, and the next session rebuilds them from the
+committed flow if that cache is gone.
+
