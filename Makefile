@@ -121,13 +121,15 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 # the machine's 47 GB in run 6 (each run's own process held 11 GB beside the rule decks), and the
 # A1 run was stopped for memory, as in run 5.
 SIGNOFF_THREADS ?= $(THREADS)
+# SIGNOFF_FLAGS=--release applies the release bars in the same two runs (nothing may be open)
+SIGNOFF_FLAGS ?=
 signoff: gds a1-eco a1-synth
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/conceal_deblock.toml -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock \
-	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock.log 2>&1 || status=1; \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/conceal_deblock.log 2>&1 || status=1; \
 	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock_a1 \
-	  -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/conceal_deblock_a1.log 2>&1 || status=1; \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/conceal_deblock_a1.log 2>&1 || status=1; \
 	tail -n 3 $(BUILD)/signoff/conceal_deblock.log $(BUILD)/signoff/conceal_deblock_a1.log; \
 	python3 scripts/scan_shift.py --odb $(BUILD)/final/$(TOP).odb --out $(BUILD)/scan_shift_final --threads $(THREADS) || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final/$(TOP).odb || status=1; \
@@ -145,6 +147,18 @@ signoff: gds a1-eco a1-synth
 	$(A1_SPARES) --a0 $(BUILD)/final/$(TOP).odb --a1 $(A1_FINAL)/$(TOP).odb $(A1_OWNERS) > $(A1_FINAL)/spares.txt 2>&1 || status=1; \
 	grep -v '^\[' $(A1_FINAL)/spares.txt; \
 	exit $$status
+
+# The sign-off record of a build: every check of A0 and A1 but DRC, which gives no figure (about an
+# hour of each full run), with --record. Commit runs/signoff.csv after it, then run make signoff.
+RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+.PHONY: signoff-record
+signoff-record: gds a1-eco a1-synth
+	mkdir -p $(BUILD)/signoff_record
+	signoff run signoff/conceal_deblock.toml -D final=$(BUILD)/final --only $(RECORD_CHECKS) --record \
+	  --out $(BUILD)/signoff_record/conceal_deblock -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/conceal_deblock.log 2>&1
+	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --only $(RECORD_CHECKS) --record \
+	  --out $(BUILD)/signoff_record/conceal_deblock_a1 -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/conceal_deblock_a1.log 2>&1
+	tail -n 3 $(BUILD)/signoff_record/conceal_deblock.log $(BUILD)/signoff_record/conceal_deblock_a1.log
 
 # two complete builds of one commit, stage by stage: make compare-builds SECOND=<other build folder>
 compare-builds:
