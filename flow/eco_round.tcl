@@ -302,14 +302,37 @@ proc size_driver {driver} {
   return ""
 }
 
+# Antenna diodes come off a net before a buffer splits it. A diode stays on the driver's side of
+# the buffer, with the wire to the load that it guarded: on build 4 of release 1.2 the diode of an
+# SRAM data input, 400 um south of its sg13g2_mux4_1 driver, kept that driver at 323 fF of its
+# 300 fF limit after two rounds had each buffered the net. The round's antenna repair puts diodes
+# back where the new wires need them. Returns the number of diodes removed.
+proc remove_antenna_diodes {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[antenna_diode $load]} {
+      odb::dbInst_destroy [$block findInst [get_full_name [get_cells -of_objects $load]]]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # A net that no size clears gets a buffer: for the driver's own limit, at the farther half of the
 # loads; at the cluster of loads over their slew limit, taking those; and for fanout, at the loads
 # farthest from the driver, taking as many as the excess needs. Returns the number of buffers.
 proc buffer_net {driver items} {
   set net [get_nets -of_objects $driver]
+  set diodes [remove_antenna_diodes $net]
+  if {$diodes} {
+    puts "[get_full_name $driver]: $diodes antenna diodes removed before buffering"
+  }
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set kinds [lmap item $items {lindex $item 0}]
+  # a diode named by a slew item is gone with the others
   set pins [lsort -unique [lmap item $items {pin_named [lindex $item 1]}]]
+  set pins [lsearch -all -inline -not -exact $pins ""]
   set names {-buffer_name eco_buffer -net_name eco_net}
   if {"fanout" in $kinds} {
     set item [lindex $items [lsearch -exact $kinds fanout]]
@@ -354,8 +377,10 @@ proc buffer_net {driver items} {
       set place [list [expr {($x + $far_x) / 2.0}] [expr {($y + $far_y) / 2.0}]]
     }
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -location $place {*}$names
-  } else {
+  } elseif {[llength $pins]} {
     insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location [location $pins] {*}$names
+  } else {
+    return 0
   }
   return 1
 }
