@@ -302,85 +302,131 @@ proc size_driver {driver} {
   return ""
 }
 
-# Antenna diodes come off a net before a buffer splits it. A diode stays on the driver's side of
-# the buffer, with the wire to the load that it guarded: on build 4 of release 1.2 the diode of an
-# SRAM data input, 400 um south of its sg13g2_mux4_1 driver, kept that driver at 323 fF of its
-# 300 fF limit after two rounds had each buffered the net. The round's antenna repair puts diodes
-# back where the new wires need them. Returns the number of diodes removed.
-proc remove_antenna_diodes {net} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+# Antenna diodes go with the load nearest to each, so that a buffer that takes a load takes the
+# diodes that guard it. Counted as loads of their own, they were taken as the far half of a net:
+# on build 4 of release 1.2 an sg13g2_mux4_1 drove one gate 405 um away and two diodes beside it,
+# each round's buffer took one diode and left the gate on the driver's wire, and the final stage
+# failed on 323 fF against the 300 fF limit. Returns the gates and a dict from each gate's name to
+# its diodes.
+proc split_diodes {loads} {
+  set gates {}
+  set diodes {}
+  foreach load $loads {
     if {[antenna_diode $load]} {
-      odb::dbInst_destroy [$block findInst [get_full_name [get_cells -of_objects $load]]]
-      incr removed
+      lappend diodes $load
+    } else {
+      lappend gates $load
     }
   }
-  return $removed
+  set guards [dict create]
+  foreach diode $diodes {
+    lassign [location $diode] x y
+    set owner ""
+    set nearest 1e30
+    foreach gate $gates {
+      lassign [location $gate] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$distance < $nearest} {
+        set owner $gate
+        set nearest $distance
+      }
+    }
+    if {$owner ne ""} {
+      dict lappend guards [get_full_name $owner] $diode
+    }
+  }
+  list $gates $guards
+}
+
+# the gates with the diodes that guard them
+proc with_diodes {gates guards} {
+  set pins $gates
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    if {[dict exists $guards $name]} {
+      lappend pins {*}[dict get $guards $name]
+    }
+  }
+  return $pins
+}
+
+# gates sorted from the farthest to the nearest to a pin
+proc farthest_first {pin gates} {
+  lassign [location $pin] x y
+  set distances {}
+  foreach gate $gates {
+    lassign [location $gate] gate_x gate_y
+    lappend distances [list [expr {abs($gate_x - $x) + abs($gate_y - $y)}] $gate]
+  }
+  lmap pair [lsort -real -decreasing -index 0 $distances] {lindex $pair 1}
 }
 
 # A net that no size clears gets a buffer: for the driver's own limit, at the farther half of the
-# loads; at the cluster of loads over their slew limit, taking those; and for fanout, at the loads
-# farthest from the driver, taking as many as the excess needs. Returns the number of buffers.
+# gates; at the cluster of gates over their slew limit, taking those; and for fanout, at the gates
+# farthest from the driver, taking as many as the excess needs. Each buffer takes the diodes of its
+# gates. Returns the number of buffers.
 proc buffer_net {driver items} {
   set net [get_nets -of_objects $driver]
-  set diodes [remove_antenna_diodes $net]
-  if {$diodes} {
-    puts "[get_full_name $driver]: $diodes antenna diodes removed before buffering"
+  lassign [split_diodes [get_pins -of_objects $net -filter "direction == input"]] gates guards
+  if {![llength $gates]} {
+    return 0
   }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
   set kinds [lmap item $items {lindex $item 0}]
-  # a diode named by a slew item is gone with the others
-  set pins [lsort -unique [lmap item $items {pin_named [lindex $item 1]}]]
-  set pins [lsearch -all -inline -not -exact $pins ""]
   set names {-buffer_name eco_buffer -net_name eco_net}
   if {"fanout" in $kinds} {
     set item [lindex $items [lsearch -exact $kinds fanout]]
     set limit [expr {int([lindex $item 2])}]
     set excess [expr {int([lindex $item 3]) - $limit}]
-    lassign [location $driver] x y
-    set distances {}
-    foreach load $loads {
-      if {[antenna_diode $load]} continue
-      lassign [location $load] load_x load_y
-      lappend distances [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load]
-    }
-    set loads [lmap pair [lsort -real -decreasing -index 0 $distances] {lindex $pair 1}]
+    set loads [farthest_first $driver $gates]
     set count 0
     while {$excess > 0} {
       set group [lrange $loads 0 [expr {min($excess, $limit - 1)}]]
       set loads [lrange $loads [llength $group] end]
-      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $group -location [location $group] {*}$names
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [with_diodes $group $guards] \
+        -location [location $group] {*}$names
       incr excess [expr {1 - [llength $group]}]
       incr count
     }
     return $count
   }
-  # A driver over its own margin that no size clears keeps the nearer half of its loads, and a
+  set pins [lsort -unique [lmap item $items {pin_named [lindex $item 1]}]]
+  # A driver over its own margin that no size clears keeps the nearer half of its gates, and a
   # buffer halfway along the routed wire takes the rest. The nets
   # over the margin on release 1.1 cross an SRAM strip, where the route detours round the strip's
   # end, and a buffer placed at the far loads left the whole detour on the driver's net (3.08 ns at
   # the buffer's input). insert_buffer without load pins legalizes the whole design when it places
   # the buffer.
   if {[lsearch -exact $pins $driver] >= 0} {
-    lassign [location $driver] x y
-    set distances {}
-    foreach load $loads {
-      lassign [location $load] load_x load_y
-      lappend distances [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load]
-    }
-    set loads [lmap pair [lsort -real -decreasing -index 0 $distances] {lindex $pair 1}]
+    set loads [farthest_first $driver $gates]
     set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
     set place [wire_middle [sta::sta_to_db_net $net]]
     if {$place eq ""} {
+      lassign [location $driver] x y
       lassign [location $far] far_x far_y
       set place [list [expr {($x + $far_x) / 2.0}] [expr {($y + $far_y) / 2.0}]]
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -location $place {*}$names
-  } elseif {[llength $pins]} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location [location $pins] {*}$names
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [with_diodes $far $guards] -location $place {*}$names
   } else {
-    return 0
+    # a diode over its slew limit stands for the gate that it guards
+    set slow {}
+    foreach pin $pins {
+      if {$pin eq ""} continue
+      if {![antenna_diode $pin]} {
+        lappend slow $pin
+        continue
+      }
+      dict for {name diodes} $guards {
+        if {$pin in $diodes} {
+          lappend slow [pin_named $name]
+        }
+      }
+    }
+    set slow [lsort -unique $slow]
+    if {![llength $slow]} {
+      return 0
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [with_diodes $slow $guards] \
+      -location [location $slow] {*}$names
   }
   return 1
 }
