@@ -9,9 +9,9 @@ the plan, S1 to S6 from a second review, D1 to D4 from the review of later archi
 from the review of the release 1.1 clock-gating plan, and C1 to C10 from the review of its gate list
 and gated RTL, which worked a missed write, a synchronous clear, the first cycle after each reset,
 scan shift and capture, enable timing at the gate and the A1 changes through it. H1 to H6 come from
-the review of the release 1.2 plan (clock closure and an exact rebuild), and N1 onwards from the
-review of its tree and routed-ECO steps as built, which worked register, gate and SRAM cases through
-them.
+the review of the release 1.2 plan (clock closure and an exact rebuild), N1 to N8 from the review
+of its tree and routed-ECO steps as built, which worked register, gate and SRAM cases through them,
+and N9 from a build that the final stage's electrical check stopped.
 Whether each covering test or run has passed is recorded in the runs table in runs/.
 
 .. list-table::
@@ -303,3 +303,8 @@ Whether each covering test or run has passed is recorded in the runs table in ru
      - minor
      - The log counts before the stage's last estimate and the report after the constraints are read again; the report is the figure of record. The stage does not fail, since the budget binds on the final database and sign-off's limit is 150 ps.
      - clock report of the tree stage
+   * - N9
+     - The routed ECO counted antenna diodes as loads when it split a net for its driver's own limit. On build 4 an ``sg13g2_mux4_1`` drove one gate 405 um away and two diodes beside that gate; each round's buffer took one diode as the "far half", the gate stayed on the driver's wire, and the final stage failed at 323 fF against 300 fF (with an SRAM data input at 102.5% of its slew limit).
+     - serious
+     - Each diode now goes with the gate nearest to it, the far half is counted in gates, and a diode named by a slew item stands for its gate. Destroying the diodes instead was tried first and made ``repair_antennas`` segfault in the same round.
+     - final stage's 95% check on build 4 rebuilt from its routed database (runs/rel12_tree_groute.rst)

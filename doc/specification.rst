@@ -1373,7 +1373,10 @@ halfway along its routed wire takes the farther half of the loads. The wire deci
 place, not the loads, because the nets near the limit cross an SRAM strip and their routes detour
 round its end by up to 500 um. Where
 no size clears a load's slew, a buffer goes at the loads over the margin, and for fanout at the
-farthest loads. The resizer's ``repair_design`` is not used there, because it judges each net on
+farthest loads. Loads are counted as gates there: each antenna diode goes with the gate nearest to
+it, so that a buffer takes the diodes of the gates that it drives. On release 1.2's build 4 a diode
+counted as a load of its own was taken as the whole far half of a net with one far gate, and the
+gate stayed on the driver's wire at 323 fF. The resizer's ``repair_design`` is not used there, because it judges each net on
 its own wire estimate, under which every net that run 4's extraction showed over its limit was
 within it. The round then resizes and adds buffers, at most 1% of the instances, for setup and
 hold. Cells that no repair touched are locked while the new and resized cells are legalized, and

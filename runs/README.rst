@@ -339,6 +339,16 @@ buffers and ties.
      - clean on every deck, LVS clean
      - 1,747,670 um2 of cells, 6.59 m of wire
      - 45,279 synthesized
+   * - `rel12_tree_groute`_, final database
+     - release 1.2 build 4 (10e88d8's tree, de463a3's ECO), A1 by its script, ``make
+       signoff-record`` of A0 and A1 (every check but DRC)
+     - +0.318
+     - 0
+     - +0.066
+     - router: 0 markers
+     - DRC not run in the record run; LVS clean
+     - 1,752,790 um2 of cells, 6.59 m of wire
+     - 45,279 synthesized
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -360,6 +370,7 @@ buffers and ties.
 .. _rel11_run4: rel11_run4.rst
 .. _rel12_build: rel12_build.rst
 .. _tree_slew: tree_slew.rst
+.. _rel12_tree_groute: rel12_tree_groute.rst
 
 Records
 -------
@@ -434,4 +445,6 @@ Records
   remaining miss traced to a few upper clock nets, and one clean ``make signoff`` of 4717871.
 - `rel12_tree_groute <rel12_tree_groute.rst>`_: the tree balanced again on its clock nets' global
   routes (build 3), the growth left to the clock nets' via resistance, and the same with the tech
-  LEF's cut resistance (build 4).
+  LEF's cut resistance (build 4): its first final stage stopped by an ECO fault with antenna
+  diodes, the fix, the final clock report, the record and a clean build that wrote the same
+  databases.

@@ -6,7 +6,8 @@ estimate and missed it on the final database (skew 0.907 and 0.376 ns, ``u_top_l
 ``u_side_row`` outside the SRAM window, four gated subtrees late). Its global route already showed
 two thirds of that growth. These are the second and third attempts of release 1.2 at the clock
 budget. Both change only ``flow/cts.tcl`` (step 9 of the specification's clock structure) and the
-way the tree stage's clock report reads its tree.
+way the tree stage's clock report reads its tree; build 4's final database also carries the ECO
+fix of de463a3, which its first final stage called for.
 
 Both builds ran with ``make -j2 gds a1-eco a1-synth`` at the default of 7 threads, in a clone of
 their commit, with the stages up to detailed placement copied from build 1. Those stages' scripts
@@ -147,10 +148,142 @@ clock-pin slew 0.128 ns, no register pin over 0.130 ns.
 
 Global route after that tree: no overflow, -0.342 ns setup and +0.065 ns hold after repair on the
 global-route estimate (build 3: -0.315 and +0.055 ns), 4,993 clock nets kept as the tree stage
-routed them. Detailed routing started at 01:00 and, at 02:15, was still in its first run, held at
-80 violations from its sixth iteration on (build 3's first run ended with none after six), while
-the clean build's sign-off, build 3's sign-off and the CI run shared the machine. The build did not
-reach its final database before the landing, so build 4 has no final clock figures yet. Its
-databases up to global route sit in the build cache, and the next session rebuilds them from the
-committed flow if that cache is gone.
+routed them. Detailed routing took about two hours at 7 threads beside another build: its first run
+held at 80 violations from its sixth iteration, on one or two busy cores, and ended clean; after
+323 antenna violations were repaired, the second run ended clean too.
 
+The clock report on the routed database, before the ECO rounds (``STAGE=route``, 1 thread):
+
+::
+
+   clk       slow  registers 12596  insertion 3.283 ns  earliest 2.999  latest 3.630  skew 0.631 ns
+   clk       fast  registers 12596  insertion 1.353 ns  earliest 1.215  latest 1.508  skew 0.293 ns
+   clk       slow  SRAM pins    18  advance 0.873 to 1.062 ns
+   FAIL: clk register skew 0.631 ns at the slow corner, over 0.60 ns
+   FAIL: u_filter_sequencer.u_side_row.u_macro/A_CLK is 0.873 ns ahead at the slow corner
+
+First final stage: failed (commit 10e88d8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three ECO rounds ran and the final stage's electrical check stopped the build:
+
+::
+
+   worst slew        slow 0.6098 of 0.5952 ns (102.5%) at u_filter_sequencer.u_top_chroma.u_macro/A_DIN[32]
+   worst capacitance slow 0.3232 of 0.3000 pF (107.7%) at _088620_/X
+   FAIL: 3 pins over 95% of their slew or capacitance limit: _088620_/X u_filter_sequencer.u_top_chroma.u_macro/A_DIN[32] u_filter_sequencer.u_top_chroma.u_macro/A_DIN[33]
+
+``_088620_`` is an ``sg13g2_mux4_1`` at (1234, 886) um. On the routed database it drove one gate,
+``_088624_/A2`` at (1236, 482) um, and two antenna diodes beside that gate. The kit has no larger
+mux4, so the second and third rounds split the net; each counted the diodes as loads, took the
+farthest load, a diode, as the "far half", and left the gate on the driver's 405 um wire. After
+two buffers the driver still carried 323 fF. The slew at the ``u_top_chroma`` inputs follows from
+the same wire.
+
+The fix (de463a3) gives each diode to the gate nearest to it, counts the far half in gates, and
+lets a diode named by a slew item stand for its gate (doc/design_review.rst, N9). A first fix
+(c0ec9ea) destroyed the diodes before the buffer went in; ``repair_antennas`` then segfaulted in
+``setDiodeLoc`` in the first round, so that version was replaced the same hour. A check on the
+routed database put ``_088624_/A2`` and both diodes on the new buffer's net.
+
+Final database: commit de463a3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rounds ran again from the same routed database (``make -j2 gds a1-eco a1-synth``, which
+reran the three rounds, the final stage and A1, since their script's content changed). The first
+round buffered ``_088620_`` and eight other nets, the second round left three nets over the 90%
+margin on its extraction, and the third round found nothing left to repair. The final stage's
+check:
+
+::
+
+   worst slew        slow 2.2548 of 2.5074 ns (89.9%) at place27977/A
+   worst capacitance slow 0.2657 of 0.3000 pF (88.6%) at u_spatial_conceal.top1[2][7]$_DFF_P_/Q
+   worst slew        fast 0.3220 of 0.3800 ns (84.7%) at u_filter_sequencer.u_top_chroma.u_macro/A_DIN[41]
+   PASS: 700994 pin checks, none over 95% of a limit
+
+``clock-pin buffers total 0``; worst slack on the flow's extraction +0.185 ns setup and +0.050 ns
+hold. Clock report of the final database of A0 (``STAGE=final``, 1 thread):
+
+::
+
+   clk       slow  registers 12596  insertion 3.262 ns  earliest 2.976  latest 3.607  skew 0.630 ns
+   clk       fast  registers 12596  insertion 1.346 ns  earliest 1.209  latest 1.499  skew 0.290 ns
+   ring_clk  slow  registers   391  insertion 1.088 ns  earliest 1.028  latest 1.293  skew 0.265 ns
+   ring_clk  fast  registers   391  insertion 0.425 ns  earliest 0.405  latest 0.500  skew 0.094 ns
+   clock pins: worst slew 0.109 ns at the slow corner, 0 over 0.150 ns, 0 register pins over 0.130 ns
+   clk       slow  SRAM pins    18  advance 0.872 to 1.059 ns
+   clk       fast  SRAM pins    18  advance 0.360 to 0.424 ns
+   FAIL: clk register skew 0.630 ns at the slow corner, over 0.60 ns
+   FAIL: u_filter_sequencer.u_side_row.u_macro/A_CLK is 0.872 ns ahead at the slow corner
+   FAIL: u_work_store.u_work3.u_macro/A_CLK is 0.894 ns ahead at the slow corner
+   FAIL: u_work_store.u_work3.u_macro/B_CLK is 0.894 ns ahead at the slow corner
+
+The latest gated subtree lands +0.208 ns from the mean slow and +0.119 ns fast, within the bounds.
+Against build 3 the slow skew fell from 0.667 to 0.630 ns, the fast skew from 0.348 to 0.290 ns
+(now within 0.30 ns), and the SRAM misses are 28 ps (``u_side_row``) and 6 ps (``u_work3``) below
+the window. The tree grew by +0.226 ns of slow skew from its global route (0.404 ns) to the final
+database, against +0.257 ns on build 3; the trace of build 3 put the rest on nets that detailed
+routing made longer than their global route. ``make clock-trace`` was not run on build 4.
+
+.. image:: pictures/route_rel12_build4.png
+   :width: 360
+
+Repeat on a clean build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 02c845c, with an empty build folder and HOME, ran ``make -j2 gds a1-eco a1-synth``
+at 7 threads from synthesis beside build 4. It wrote build 4's databases at every stage that both
+had reached when the ECO fault showed (placement to routing, checksums equal). After the fix it was
+moved to de463a3, and ``make`` reran only the three rounds and what follows them; the databases of
+the rounds and the final stage (``conceal_deblock.odb`` and its netlist) were again equal to build
+4's.
+
+``make compare-builds`` of the two (``flow/compare_builds.py``, build 4 against the clean build):
+
+::
+
+   stage       results  same  logs  same  first difference
+   synth             1     1     4     4
+   ...
+   place             3     3     9     8  place.log line 43: '[INFO DPL-0020] Mirrored 31026 instances' / '[INFO DPL-0020] Mirrored 31027 instances'
+   cts               2     2     9     9
+   groute            4     4     7     7
+   route             4     4     7     7  files differ: ['clock_report.txt']
+   eco               3     3     9     9
+   eco_size          3     3     8     8
+   eco_fix           1     1     3     3  files differ: ['antenna.txt', 'drc.rpt', 'drc_antenna_0.rpt']
+   final             6     6     7     7  files differ: ['clock_report.txt']
+   a1/synth          1     1     4     4
+   a1/final          6     6     6     6
+   FAIL: the builds part at stage place
+
+Every result is the same. The comparison fails on the listed ``optimize_mirroring`` line (build 4's
+placement was build 1's, the clean build mirrored one instance more, and the database after it is
+the same). The files that differ exist in one build only: the clock reports run by hand on build
+4's routed and final databases, and the reports of build 4's first third round, which the rerun
+left in place because that round then found nothing to repair.
+
+Sign-off record of build 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-record SIGNOFF_THREADS=14`` on build 4 ran every check of A0 and of A1 but DRC,
+with ``--record`` (e466105 holds the record):
+
+::
+
+   SIGNOFF PARTIAL conceal_deblock (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+   figures: bench_cycles_per_macroblock=316 synth_cells=95577 die_area_um2=6.4534e+06 core_area_um2=6.3451e+06 cell_area_um2=1.7528e+06 wire_length_um=6.5945e+06 power_mw=94.104 period_ns=8.23 setup_slack_ns=0.3175 hold_slack_ns=0.065561 timed_endpoints=55670 exceptions=16 excepted_endpoints=3760 max_delays_ns=20.23
+   SIGNOFF PARTIAL conceal_deblock_a1 (not signed off): 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc
+   figures: bench_cycles_per_macroblock=316 synth_cells=96887 die_area_um2=6.4534e+06 core_area_um2=6.3451e+06 cell_area_um2=1.7528e+06 wire_length_um=6.5996e+06 power_mw=94.098 period_ns=8.23 setup_slack_ns=0.31749 hold_slack_ns=0.065561 timed_endpoints=55688 exceptions=16 excepted_endpoints=3772 max_delays_ns=20.23
+
+Sign-off's electrical check on A0 at the slow corner: worst slew 0.5308 of 0.5952 ns
+(``u_work2`` ``B_ADDR[5]``, 89.2%), worst load 56.19 of 64 fF (``u_top_chroma`` ``A_DOUT[57]``); at
+the fast corner 0.3593 of 0.38 ns at ``u_top_chroma`` ``A_DIN[41]`` (94.6%), where the flow's own
+check read 0.3220 ns (the fast-corner correlation gap listed since build 1).
+
+The own scripts of ``make signoff``, run by hand with the recipe's commands on build 4's databases
+(2 threads): scan shift PASS (A0 and A1), floorplan and scan targets PASS (A0 and A1), reset check
+PASS (A0 and A1), A1 XOR "17 front-end layers and Cont identical", spares "every change within 30
+spare cells, no cell added, removed, moved or resized, fill unchanged". The clock report fails on
+A0 and on A1 with the figures above.
