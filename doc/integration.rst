@@ -42,24 +42,28 @@ databases, one corner to a session:
 Release 1.1's run 3 (runs/rel11_run3.rst) gave ``clk`` insertion 1.97 to 3.99 ns at the slow
 corner from the same flow; the views of run 4 replace it.
 
-Release 1.2, which changes only the flow, is not yet named. Its build 1 (runs/rel12_build.rst)
-passed ``signoff run --release`` for A0 and A1, and its views, written the same way, give:
+Release 1.2, which changes only the flow, is not yet named. Its build 4 (runs/rel12_tree_groute.rst),
+a build of main's flow whose figures the committed sign-off record holds, gives, from views written
+the same way (``make views views-a1``, one corner to a session):
 
-.. list-table:: release 1.2, build 1
+.. list-table:: release 1.2, build 4
    :header-rows: 1
 
    * - figure
      - value
    * - ``clk`` insertion, earliest to latest clock pin, slow / typical / fast
-     - 1.78 to 3.62 ns / 1.18 to 2.33 ns / 0.80 to 1.55 ns
+     - 1.91 to 3.36 ns / 1.26 to 2.14 ns / 0.84 to 1.45 ns
    * - ``ring_clk`` insertion, slow / typical / fast
      - 0.75 to 1.03 ns / 0.49 to 0.67 ns / 0.33 to 0.44 ns
    * - registers of ``clk`` at the slow corner (clock report, 5% late derate)
-     - mean 3.323 ns, earliest 3.002 ns, latest 3.908 ns
+     - mean 3.262 ns, earliest 2.976 ns, latest 3.607 ns
    * - power on the bench workload, typical corner
-     - 93.81 mW (about 78 mA at 1.2 V)
+     - 94.10 mW (about 78 mA at 1.2 V)
    * - static drop, fed at every TopMetal1 pin shape
-     - 1.24 mV (0.10%) on VSS, 1.15 mV (0.10%) on VDD
+     - 1.23 mV (0.10%) on VSS, 1.18 mV (0.10%) on VDD
+
+Build 1 (runs/rel12_build.rst), the build of an earlier tree stage, gave ``clk`` insertion of 1.78
+to 3.62 ns slow, with its registers at a mean of 3.323 ns and the latest at 3.908 ns.
 
 Until release 1.2 is named, integration uses release 1.1's views.
 
