@@ -287,3 +287,30 @@ The own scripts of ``make signoff``, run by hand with the recipe's commands on b
 PASS (A0 and A1), A1 XOR "17 front-end layers and Cont identical", spares "every change within 30
 spare cells, no cell added, removed, moved or resized, fill unchanged". The clock report fails on
 A0 and on A1 with the figures above.
+
+Sign-off of the record's commit on the clean build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build of main was moved to e466105, which adds only the record, and ran
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=15`` there. No stage ran again, since
+e466105 changes no stage's input. Both sign-off runs applied the release bars and compared the
+committed record:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1106 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS conceal_deblock: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1132 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS conceal_deblock_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal the record's (setup +0.3175 ns, hold +0.0656 ns, 94.104 and 94.098 mW).
+The own scripts that follow in the recipe: scan shift, floorplan and scan targets and the reset
+check passed on A0 and A1, the A1 XOR ("17 front-end layers and Cont identical") and spares passed,
+and the clock report failed on A0 and A1 with build 4's figures, so ``make signoff`` ended with
+``Error 1``.
+Because that build folder was begun at 02c845c and taken on through de463a3, it is not one clean
+``make signoff`` begun at the record's commit; that run is still to be made.
