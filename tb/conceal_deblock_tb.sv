@@ -113,6 +113,8 @@ module conceal_deblock_tb;
   real clk_period_ns = 8.23;
   int latency = 100;
   int gaps = 0;
+  int pause_beat [2] = '{-1, -1};
+  int pause_cycles [2] = '{0, 0};
   int seed = 1;
   longint watchdog_cycles = 0;
   bit hold_between = 1'b1;
@@ -365,6 +367,10 @@ module conceal_deblock_tb;
     load_case();
     watchdog_cycles = 100000 + longint'(beat_count / 24) * (4 * latency + 1200);
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("pause_beat=%d", pause_beat[0]));
+    void'($value$plusargs("pause_cycles=%d", pause_cycles[0]));
+    void'($value$plusargs("pause2_beat=%d", pause_beat[1]));
+    void'($value$plusargs("pause2_cycles=%d", pause_cycles[1]));
     note($sformatf("run %s, case %s, clk %0.3f ns, latency %0d, gaps %0d, seed %0d, %0d beats, %0d pictures",
              test_name, case_name, clk_period_ns, latency, gaps, seed, beat_count, picture_count));
   end
@@ -506,6 +512,19 @@ module conceal_deblock_tb;
   endfunction
 
   // reconstruction stream driver
+  // a pause holds rec_valid low for pause_cycles before beat pause_beat (index in stream.hex) is offered
+  longint pause_end [2] = '{-1, -1};
+
+  function automatic bit paused();
+    bit held;
+    held = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      if (next_beat == pause_beat[n] && pause_end[n] < 0) pause_end[n] = cycle + longint'(pause_cycles[n]);
+      if (next_beat == pause_beat[n] && cycle < pause_end[n]) held = 1'b1;
+    end
+    return held;
+  endfunction
+
   always @(posedge clk) begin
     if (offering && rec_ready === 1'b1) begin
       accept_beat(next_beat);
@@ -513,7 +532,7 @@ module conceal_deblock_tb;
       offering = 1'b0;
     end
     if (!offering && next_beat < beat_count && groups_committed >= 0 && !(core_reset_done && core_reset_pending)
-        && !(gaps != 0 && chance(3))) begin
+        && !(gaps != 0 && chance(3)) && !paused()) begin
       if (!beat_starts_picture(next_beat) || picture_may_start(started_count)) offering = 1'b1;
     end
     stream_finished <= next_beat >= beat_count;
