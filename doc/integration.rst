@@ -164,11 +164,17 @@ release of ``ring_rst_n``.
 Port timing
 -----------
 
-Every port is registered next to its pin. The input and output delays below are the time that the
-chip may take outside the block, and they count from the mean clock arrival at the block's
-registers, not from the clock pin. The constraints take the register nearest that mean as the
-reference pin of every input and output delay. The chip therefore times the block's ports against the clock as it reaches
-the block's registers, which the Liberty views give as the insertion delay from the clock pin.
+Every port of the functional-mode table below is registered next to its pin, except
+``ring_out_data``, which passes the header decrement and a multiplexer after its registers, and
+``fs_arready``, ``fs_awready``, ``fs_wready``, ``fs_rvalid`` and ``fs_bvalid``, which feed handshake
+logic ahead of their registers. ``fs_bresp[1]`` is gated by the write response handshake ahead of
+its register, and ``rec_side[63:40]``, ``fs_rresp[0]`` and ``fs_bresp[0]`` are not used.
+
+The input and output delays below are the time that the chip may take outside the block, and they
+count from the mean clock arrival at the block's registers, not from the clock pin. The constraints
+take the register nearest that mean as the reference pin of every input and output delay. The chip
+therefore times the block's ports against the clock as it reaches the block's registers, which the
+Liberty views give as the insertion delay from the clock pin.
 
 .. list-table:: functional mode
    :header-rows: 1

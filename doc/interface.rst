@@ -4,7 +4,7 @@ Interface
 ``conceal_deblock`` has four interfaces: the reconstruction stream on the west edge, the frame-store
 port (AXI4) on the inner edges of the notch, the control ring, and the host interrupt and status.
 All but the ring are synchronous to ``clk``. The ring is synchronous to ``ring_clk``, which is
-asynchronous to ``clk``. Every port is registered next to its pin.
+asynchronous to ``clk``.
 
 Ports
 -----
@@ -139,14 +139,15 @@ Reconstruction stream
 
 A macroblock is 24 beats in raster order. Beats 0 to 15 carry luma rows 0 to 15. Beats 16 to 23
 carry chroma rows 0 to 7, with Cb and Cr interleaved as in the frame store (byte 2i is Cb pixel i,
-byte 2i + 1 is Cr pixel i). Macroblocks arrive in raster order within a picture.
+byte 2i + 1 is Cr pixel i). Macroblocks arrive in raster order within a picture. ``rec_valid`` may
+fall again before its beat is accepted.
 
 Side information
 ~~~~~~~~~~~~~~~~
 
 The side field of beat k (0 to 15) describes luma 4x4 block k, which lies in block row k / 4 and
 block column k mod 4. The macroblock fields are read from beat 0 only. The side fields of beats
-16 to 23 are ignored.
+16 to 23 are ignored, apart from a ``picture_start`` flag, which is misplaced there.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,8 @@ block column k mod 4. The macroblock fields are read from beat 0 only. The side 
      -
      - reserved, ignored
 
-The pixels and all other fields of a lost macroblock are ignored, but all 24 beats must be sent.
+The pixels and all other fields of a lost macroblock are ignored, apart from ``picture_start``, but
+all 24 beats must be sent.
 
 Picture framing
 ~~~~~~~~~~~~~~~
@@ -208,8 +210,10 @@ chroma plane (Cb and Cr alternating, 4:2:0). Both planes use the line stride ``S
 Bases and the stride are multiples of 16. The block writes only the picture area.
 
 The first picture after ``rst_n`` is written to buffer 0. Each later picture is written to the
-other buffer, and the buffer of the previous picture is its reference. The first picture after
-``rst_n`` has no reference, so all its lost macroblocks are concealed spatially.
+other buffer, and the buffer of the previous picture is its reference. A picture reads its
+reference at the other buffer's bases, and with the stride, of the set that it takes at its first
+beat. The first picture after ``rst_n`` has no reference, so all its lost macroblocks are concealed
+spatially.
 
 Reads
 ~~~~~
@@ -351,7 +355,7 @@ from ``STATUS`` bit 5.
      - ``PICTURES``
      - R
      - 0
-     - pictures completed, modulo 256
+     - pictures completed since ``rst_n``, modulo 256
    * - 0x22
      - ``CONCEALED_LO``
      - R
@@ -501,10 +505,10 @@ Status
 Status events are collected in the core and sent to the ring by a request and acknowledge
 handshake. Each transfer carries the events since the previous one and the current counts, and the
 core clears the events that it sends in the same cycle that it captures them, with a new event in
-that cycle kept for the next transfer. The ring side ORs each transfer into ``STATUS``. A read of
-``STATUS`` returns its value and clears it in the same ``ring_clk`` cycle. A transfer that arrives in
-that cycle is kept, so its bits read 1 at the next read. Outside the ring reset no event is lost
-or reported twice.
+that cycle kept for the next transfer. The ring side ORs each transfer into ``STATUS``, and the
+count registers hold the counts of the last transfer. A read of ``STATUS`` returns its value and
+clears it in the same ``ring_clk`` cycle. A transfer that arrives in that cycle is kept, so its bits
+read 1 at the next read. Outside the ring reset no event is lost or reported twice.
 
 In revision A1 the ``row_concealed`` event occurs once for each row of a picture in which every
 macroblock is lost, shortly after beat 0 of the row's last macroblock is accepted. A row with one
@@ -526,7 +530,8 @@ change from the reset domain can arrive.
 While ``ring_rst_n`` is asserted the core keeps its configuration, completes its pictures, and keeps
 collecting events, which it sends after the ring leaves reset. A status transfer that the ring
 reset cuts short is sent again after the reset, so its events can appear once before the reset and
-once after it. ``STATUS`` itself reads 0 after a ring reset.
+once after it. ``STATUS`` itself reads 0 after a ring reset. The count registers read 0 until the
+next status transfer, and ``CONCEALED_HI`` until the first read of ``CONCEALED_LO`` after it.
 
 While ``rst_n`` is asserted the ring answers register accesses and a commit waits until the core
 leaves reset. ``rst_n`` returns the core's received configuration to the reset values, so firmware
@@ -544,7 +549,7 @@ Host interrupt and status
 
 ``host_irq`` rises in the cycle after a picture is done and stays 1 until the first beat of the next
 picture is accepted or ``rst_n`` is asserted. ``host_status`` is updated in the same cycle and holds
-the last completed picture's summary until the next picture is done.
+the last completed picture's summary until the next picture is done, and is 0 after ``rst_n``.
 
 .. list-table::
    :header-rows: 1

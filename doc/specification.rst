@@ -44,6 +44,9 @@ inter, with the winner's vector (in quarter pixels) and reference index 0 in all
 and no coded block. The QP of a concealed macroblock is that of its left neighbour, or, in column 0,
 that of its top neighbour, or, at the top-left corner of the picture, ``DEFAULT_QP``.
 
+In a picture whose size differs from the previous picture's, the class and the pixels of a
+concealed macroblock are undefined, and so is every pixel that the filter derives from them.
+
 Boundaries
 ~~~~~~~~~~
 
@@ -107,6 +110,9 @@ pixels, for Cb and Cr alike. The copy reads 16 luma rows and 8 chroma rows. If a
 reads returns an error, the macroblock is concealed spatially instead. The winner's vector, as
 offered to the filter and to neighbours, is the candidate's vector before rounding (zero for the
 zero vector).
+
+Reads of a candidate that is then dropped, or withdrawn when the left neighbour's copy fails, may
+be issued, and an error in them sets ``read_error``.
 
 Deblocking filter
 ~~~~~~~~~~~~~~~~~
@@ -260,8 +266,13 @@ Throughput
 ~~~~~~~~~~
 
 The target is one fully concealed and refiltered macroblock every 400 cycles, sustained. The
-workload run of the testbench measures it over rows in which every macroblock is lost beneath clean
-rows with distinct vectors, so every candidate is fetched and matched and every edge is filtered.
+workload run of the testbench measures it. The run is two pictures of 24 x 4 macroblocks with
+distinct vectors, the second with rows 1 and 3 lost. Every lost row thus lies beneath a received
+row, so every candidate is fetched and matched and every edge is filtered. Read data returns 100
+cycles after its address handshake, and each write response 2 cycles after its write. The figure is
+the ``clk`` cycles from the acceptance of the first beat of the last wholly lost row to that of the
+next picture's first beat, or to the rise of ``host_irq`` when none follows, divided by the row's
+macroblocks and rounded up.
 
 .. list-table:: cycles a macroblock, by stage (stage rows are estimates; the last row is measured)
    :header-rows: 1
