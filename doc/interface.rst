@@ -200,6 +200,10 @@ and, for the first beat of a picture, until the previous picture is done. A pict
 all its pixels have been written and every write has had its response, so the next picture always
 reads a complete reference.
 
+The remaining beats of a lost last macroblock can arrive after the picture is done. They are
+dropped, and a ``picture_start`` flag among them sets ``stream_error`` and counts toward the next
+picture's ``host_status``.
+
 Frame store
 -----------
 
