@@ -213,6 +213,7 @@ class Case:
         self.beats = []
         self.ring = []
         self.reset_beat = 0
+        self.pauses = []
         self.read_poison = []
         self.write_poison = []
         self.pictures = None
@@ -220,7 +221,7 @@ class Case:
 
     def run(self):
         self.model = ConcealModel(self.read_poison, self.write_poison)
-        self.pictures = self.model.run(self.beats, self.ring, self.reset_beat)
+        self.pictures = self.model.run(self.beats, self.ring, self.reset_beat, self.pauses)
         return self.pictures
 
     def write(self):
@@ -336,6 +337,38 @@ def case_scattered():
     case.run()
     entries = case.pictures[4].log
     assert all(e["mode"] == TEMPORAL and len(e["candidates"]) == 1 for e in entries)
+    return case
+
+
+def case_late_beats():
+    base = case_scattered()
+    case = Case("late_beats", 5, 4)
+    case.ring = base.ring + config_writes(5, 2, 2, default_qp=30, **planes(1936))
+    case.beats = list(base.beats)
+
+    # The stream pauses before beat 7 of the lost last macroblock of picture 1 until the picture
+    # is done, so the picture_start flag on beat 23 is dropped and counts toward picture 2.
+    last = 2 * 20 * 24 - 24
+    side, pixels = case.beats[last + 23]
+    case.beats[last + 23] = (side | PICTURE_START, pixels)
+    case.pauses.append(last + 7)
+
+    # Then two pictures of 2 x 2. The stream pauses after beat 0 of the lost (0, 0) until it has
+    # been concealed with the zero vector. Its ignored fields round to (7, 68), which its late
+    # beat 3 must not pass to (1, 0) as the left candidate.
+    rng = random.Random(1111)
+    scene = Scene(rng, 2, 2)
+    specs = [picture(rng, scene, 2, 2, (0, 0)),
+             picture(rng, scene, 2, 2, (1, 1), lost={(0, 0), (1, 0)})]
+    specs[1].mbs[(0, 0)].update(mv=[(28, 270)] * 16, ref=[0] * 16)
+    case.pauses.append(len(case.beats) + 4 * 24 + 1)
+    case.beats += stream(rng, specs)
+    case.run()
+
+    assert case.pauses == [943, 2497], case.pauses
+    assert [result.status for result in case.pictures[1:3]] == [0x1, 0x9]
+    candidates = [[c["rounded"] for c in entry["candidates"]] for entry in case.pictures[6].log]
+    assert candidates == [[(0, 0)]] * 2
     return case
 
 
@@ -620,7 +653,7 @@ def case_status():
     return case
 
 
-CASES = (case_clean, case_scattered, case_workload, case_first_lost, case_edges,
+CASES = (case_clean, case_scattered, case_late_beats, case_workload, case_first_lost, case_edges,
          case_chroma_split, case_full_row, case_core_reset, case_ring_reset, case_status)
 
 
