@@ -42,30 +42,32 @@ databases, one corner to a session:
 Release 1.1's run 3 (runs/rel11_run3.rst) gave ``clk`` insertion 1.97 to 3.99 ns at the slow
 corner from the same flow; the views of run 4 replace it.
 
-Release 1.2, which changes only the flow, is not yet named. Its build 4 (runs/rel12_tree_groute.rst),
-a build of main's flow whose figures the committed sign-off record holds, gives, from views written
-the same way (``make views views-a1``, one corner to a session):
+Release 1.2, which changed only the flow, was not named. Its build 4 (runs/rel12_tree_groute.rst)
+gave ``clk`` insertion of 1.91 to 3.36 ns slow, with its registers at a mean of 3.262 ns.
 
-.. list-table:: release 1.2, build 4
+Build 5 (runs/stream_pause.rst) is the block with the stream-input mend of commit 1565455, laid out
+with release 1.2's flow and the third ECO round's setup buffers. It is not a named release, and
+its clock report fails as release 1.1's does (see the README). Its views, written by
+``make views views-a1`` one corner to a session, give:
+
+.. list-table:: build 5
    :header-rows: 1
 
    * - figure
      - value
    * - ``clk`` insertion, earliest to latest clock pin, slow / typical / fast
-     - 1.91 to 3.36 ns / 1.26 to 2.14 ns / 0.84 to 1.45 ns
+     - 1.88 to 3.34 ns / 1.21 to 2.15 ns / 0.79 to 1.44 ns
    * - ``ring_clk`` insertion, slow / typical / fast
-     - 0.75 to 1.03 ns / 0.49 to 0.67 ns / 0.33 to 0.44 ns
+     - 0.78 to 0.99 ns / 0.51 to 0.65 ns / 0.34 to 0.43 ns
    * - registers of ``clk`` at the slow corner (clock report, 5% late derate)
-     - mean 3.262 ns, earliest 2.976 ns, latest 3.607 ns
-   * - power on the bench workload, typical corner
-     - 94.10 mW (about 78 mA at 1.2 V)
-   * - static drop, fed at every TopMetal1 pin shape
-     - 1.23 mV (0.10%) on VSS, 1.18 mV (0.10%) on VDD
+     - mean 3.265 ns, earliest 2.972 ns, latest 3.648 ns
+   * - power on the bench workload, typical corner (sign-off record)
+     - 93.57 mW (about 78 mA at 1.2 V)
+   * - static drop, fed at every TopMetal1 pin shape (sign-off record)
+     - 1.04 mV (0.09%) on VSS, 1.31 mV (0.11%) on VDD
 
-Build 1 (runs/rel12_build.rst), the build of an earlier tree stage, gave ``clk`` insertion of 1.78
-to 3.62 ns slow, with its registers at a mean of 3.323 ns and the latest at 3.908 ns.
-
-Until release 1.2 is named, integration uses release 1.1's views.
+Release 1.1's RTL has the two stream-input faults that 1565455 mends, so integration takes build
+5's views.
 
 Outline
 -------

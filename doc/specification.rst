@@ -1395,8 +1395,13 @@ only the wires of nets on a changed cell are destroyed and routed again. A clock
 unless a cell on it is new or moved, or its clock pin changed shape (runs/eco_clock_wires.rst).
 Antenna repair and detailed routing then repeat until no violation is left, at most three times,
 with congested guides allowed as in the round's own global route. The second and third rounds
-repair setup by sizing alone. The third round runs when the second round's extraction shows a pin
-over the 90% margin, a clock pin over 150 ps at the slow corner or a timing miss.
+repair setup by sizing alone, except that in the third round each driver on a failing setup path
+that the kit makes in no larger size, and that drives its net at over 0.75 ns of slew at the slow
+corner, gets an ``sg13g2_buf_8`` beside it that takes all its gates. Build 5's loss-tracker paths
+crossed the die on two such nets, an ``sg13g2_nand4_1`` and an ``sg13g2_o21ai_1`` at 1.3 and 1.6 ns
+of slew, and the first round's buffering had left them (runs/stream_pause.rst). The third round
+runs when the second round's extraction shows a pin over the 90% margin, a clock pin over 150 ps at
+the slow corner or a timing miss.
 
 The final database is extracted again after the last antenna diodes, and the final stage fails
 when any pin is over 95% of its slew or capacitance limit at either corner. The final stage also

@@ -350,6 +350,18 @@ buffers and ties.
      - 1,752,790 um2 of cells, 6.59 m of wire
      - 45,279 synthesized
 
+   * - `stream_pause`_, final database
+     - build 5: the mended stream input (1565455) on release 1.2's flow with the third round's
+       setup buffers (32f1c08), A1 by its script, ``make signoff-record`` of A0 and A1, then
+       ``make signoff SIGNOFF_FLAGS=--release``
+     - +0.346
+     - 0
+     - +0.068
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,751,700 um2 of cells, 6.61 m of wire
+     - 45,590 synthesized
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
@@ -371,6 +383,7 @@ buffers and ties.
 .. _rel12_build: rel12_build.rst
 .. _tree_slew: tree_slew.rst
 .. _rel12_tree_groute: rel12_tree_groute.rst
+.. _stream_pause: stream_pause.rst
 
 Records
 -------
@@ -448,3 +461,6 @@ Records
   LEF's cut resistance (build 4): its first final stage stopped by an ECO fault with antenna
   diodes, the fix, the final clock report, the record and a clean build that wrote the same
   databases.
+- `stream_pause <stream_pause.rst>`_: the two stream-input faults that a pause inside a lost
+  macroblock showed, their tests before and after the mend, and build 5, the layout of the mended
+  RTL, with the third ECO round's setup buffers, its clock report and its sign-off.
