@@ -52,7 +52,8 @@ bench passes on the faulty RTL, so each fault has one run.
 A0 function checks on 56d8eb4 (``--only lock,design,bench,coverage,mutants``): bench 16 of 16,
 coverage 99.56% of lines and 98.71% of branches, mutants 29 of 30 (19 of 20 in control logic), the
 workload figure 316 cycles a macroblock. The A1 patches were regenerated for the new testbench and
-case; the A1 RTL that they make is unchanged, and the A1 bench passes at 316.
+case. Applied to the mended sources, they make the same A1 RTL as before, since only their testbench,
+README and case hunks changed, and the A1 bench passes at 316.
 
 Build 5
 -------
@@ -60,7 +61,8 @@ Build 5
 The flow of 1565455 is release 1.2's (e466105) unchanged. Build 5 ran ``make -j2 gds a1-eco`` at
 the default of 7 threads in a clone of 1565455 with an empty build folder and HOME. The clone was
 moved to e2cfa8a for A1's synthesis (new patches, the same A1 RTL) and to 32f1c08 for the third ECO
-round; no other stage's input changed.
+round, whose first start on the old script was stopped before it wrote a database; no other stage's
+input changed.
 
 .. list-table:: build 5, flow's own figures, slow-corner setup and fast-corner hold
    :header-rows: 1
@@ -104,7 +106,7 @@ round; no other stage's input changed.
 Setup at global route
 ~~~~~~~~~~~~~~~~~~~~~
 
-Seven endpoints carried the miss at global route, the loss tracker's ``state`` register, its
+Seven endpoints carried most of the miss at global route (-1.41 to -1.61 ns), the loss tracker's ``state`` register, its
 ``current_retry`` and ``sp_req_slot``, all on one path from a slot record's position through the
 scheduler's decision:
 
