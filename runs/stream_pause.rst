@@ -254,6 +254,35 @@ specification's reserve is 2.0 ns).
 ``make views views-a1`` wrote the hand-off views of both revisions from these databases, one corner
 to a session, and passed its own checks; doc/integration.rst gives their figures.
 
-Not run on build 5: a second build to compare with ``make compare-builds``, the first-picture power
+Repeat
+~~~~~~
+
+A clean clone of d9bb124, with an empty build folder and HOME, ran ``make -j2 gds a1-eco a1-synth``
+at 7 threads from synthesis. ``make compare-builds`` of build 5 against it at 20:52, while its A1
+ECO was still routing:
+
+::
+
+   stage       results  same  logs  same  first difference
+   synth             1     1     4     3  synth.log line 8400: 'Replacing 267 occurrences of constant undef bits with constant zero bits' / 'ABC: using cached merged SCL: /tmp/yosys-liberty-scl-cache-0/yosys_merged_5a14d485.scl (1 '
+   ...
+   place             3     3     9     9
+   cts               2     2     9     9
+   groute            4     4     7     7
+   route             4     4     6     6
+   eco               3     3     8     8
+   eco_size          3     3     8     8
+   eco_fix           1     1     5     5
+   final             6     6     7     7  files differ: ['clock_report.log', 'clock_report.txt']
+   a1/synth          1     1     4     4
+   FAIL: the builds part at stage synth
+
+Every result of A0, from the netlist to the final database, and A1's netlist are the same in both
+builds. The comparison fails on one line of Yosys's log, where the second build's ABC read its
+merged Liberty from the cache that the first had left in /tmp; the netlists are equal. The clock
+reports exist in build 5 only, from its ``make signoff``. The A1 ECO of the second build had not
+finished when it was compared.
+
+Not run on build 5: the first-picture power
 of release 1.1's target, ``make clock-trace``, and ``make gating-proof``, which does not hold on the
 mended RTL (README).
