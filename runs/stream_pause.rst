@@ -279,7 +279,8 @@ ECO was still routing:
 
 Every result of A0, from the netlist to the final database, and A1's netlist are the same in both
 builds. The comparison fails on one line of Yosys's log, where the second build's ABC read its
-merged Liberty from the cache that the first had left in /tmp; the netlists are equal. The clock
+merged Liberty from a cache that an earlier synthesis on the machine had left in /tmp; the netlists are
+equal. The clock
 reports exist in build 5 only, from its ``make signoff``. The A1 ECO of the second build had not
 finished when it was compared.
 
