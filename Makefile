@@ -115,50 +115,56 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final/$(TOP).def -rd gds_path=$@ -rd top=$(TOP) > $(BUILD)/final/gds.log 2>&1 || (tail -5 $(BUILD)/final/gds.log; exit 1)
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/final/$(TOP).def -rd png=$(BUILD)/final/layout.png
 
-# The whole design from a clean checkout: A0 to GDS, A1 from A0's spare cells, both signed off one
-# after the other, then the own checks on both final databases. Every check runs after a failing
-# one, and the run fails when any of them fails. The two sign-off runs side by side took more than
-# the machine's 47 GB in run 6 (each run's own process held 11 GB beside the rule decks), and the
-# A1 run was stopped for memory, as in run 5.
+# The whole design from a clean checkout: the frozen A0 to GDS, its ECO and A1 from its spare
+# cells, the three signed off one after the other, then the own checks on the final databases of A0
+# after its ECO and of A1. Every check runs after a failing one, and the run fails when any of them
+# fails. The two sign-off runs side by side took more than the machine's 47 GB in run 6 (each run's
+# own process held 11 GB beside the rule decks), and the A1 run was stopped for memory, as in run 5.
 SIGNOFF_THREADS ?= $(THREADS)
-# SIGNOFF_FLAGS=--release applies the release bars in the same two runs (nothing may be open)
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs (nothing may be open)
 SIGNOFF_FLAGS ?=
-signoff: gds a1-eco a1-synth
+REVISIONS := gds a0-eco a0-eco-synth a1-eco a1-synth
+SIGNOFF_VARS := -D final=$(BUILD)/final -D a0_eco=$(A0_ECO) -D a1=$(A1)
+signoff: $(REVISIONS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/conceal_deblock.toml -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/conceal_deblock.log 2>&1 || status=1; \
-	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --out $(BUILD)/signoff/conceal_deblock_a1 \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/conceal_deblock_a1.log 2>&1 || status=1; \
-	tail -n 3 $(BUILD)/signoff/conceal_deblock.log $(BUILD)/signoff/conceal_deblock_a1.log; \
-	python3 scripts/scan_shift.py --odb $(BUILD)/final/$(TOP).odb --out $(BUILD)/scan_shift_final --threads $(THREADS) || status=1; \
-	python3 scripts/check_floorplan.py $(BUILD)/final/$(TOP).odb || status=1; \
-	STAGE=final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || status=1; \
-	grep -v '^\[' $(BUILD)/final/clock_report.log | tail -n +5; \
-	python3 scripts/reset_xcheck.py --out $(BUILD)/reset_xcheck || status=1; \
-	python3 scripts/scan_shift.py --odb $(A1_FINAL)/$(TOP).odb --out $(BUILD)/scan_shift_a1 --threads $(THREADS) || status=1; \
-	python3 scripts/check_floorplan.py $(A1_FINAL)/$(TOP).odb || status=1; \
-	STAGE=a1/final $(OPENROAD) scripts/clock_report.tcl > $(A1_FINAL)/clock_report.log 2>&1 || status=1; \
-	grep -v '^\[' $(A1_FINAL)/clock_report.log | tail -n +5; \
-	python3 scripts/reset_xcheck.py --design $(A1)/design.json --out $(BUILD)/reset_xcheck_a1 || status=1; \
-	klayout -b -r scripts/a1_xor.py -rd a0=$(BUILD)/final/$(TOP).gds -rd a1=$(A1_FINAL)/$(TOP).gds \
+	for config in conceal_deblock conceal_deblock_a0_eco conceal_deblock_a1; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/$$config \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	done; \
+	tail -n 3 $(BUILD)/signoff/*.log; \
+	for revision in a0_eco a1; do \
+	  python3 scripts/scan_shift.py --odb $(BUILD)/$$revision/final/$(TOP).odb --out $(BUILD)/scan_shift_$$revision \
+	    --threads $(THREADS) || status=1; \
+	  python3 scripts/check_floorplan.py $(BUILD)/$$revision/final/$(TOP).odb || status=1; \
+	  STAGE=$$revision/final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/$$revision/final/clock_report.log 2>&1 || status=1; \
+	  grep -v '^\[' $(BUILD)/$$revision/final/clock_report.log | tail -n +5; \
+	  python3 scripts/reset_xcheck.py --design $(BUILD)/$$revision/design.json --out $(BUILD)/reset_xcheck_$$revision || status=1; \
+	done; \
+	klayout -b -r scripts/a1_xor.py -rd a0=$(BUILD)/final/$(TOP).gds -rd a1=$(A0_ECO_FINAL)/$(TOP).gds \
+	  -rd threads=$(THREADS) > $(A0_ECO_FINAL)/xor.txt 2>&1 || status=1; \
+	cat $(A0_ECO_FINAL)/xor.txt; \
+	$(A1_SPARES) --a0 $(BUILD)/final/$(TOP).odb --a1 $(A0_ECO_FINAL)/$(TOP).odb $(A0_ECO_OWNERS) > $(A0_ECO_FINAL)/spares.txt 2>&1 || status=1; \
+	grep -v '^\[' $(A0_ECO_FINAL)/spares.txt; \
+	klayout -b -r scripts/a1_xor.py -rd a0=$(A0_ECO_FINAL)/$(TOP).gds -rd a1=$(A1_FINAL)/$(TOP).gds \
 	  -rd threads=$(THREADS) > $(A1_FINAL)/xor.txt 2>&1 || status=1; \
 	cat $(A1_FINAL)/xor.txt; \
-	$(A1_SPARES) --a0 $(BUILD)/final/$(TOP).odb --a1 $(A1_FINAL)/$(TOP).odb $(A1_OWNERS) > $(A1_FINAL)/spares.txt 2>&1 || status=1; \
+	$(A1_SPARES) --a0 $(A0_ECO_FINAL)/$(TOP).odb --a1 $(A1_FINAL)/$(TOP).odb $(A1_OWNERS) > $(A1_FINAL)/spares.txt 2>&1 || status=1; \
 	grep -v '^\[' $(A1_FINAL)/spares.txt; \
 	exit $$status
 
-# The sign-off record of a build: every check of A0 and A1 but DRC, which gives no figure (about an
-# hour of each full run), with --record. Commit runs/signoff.csv after it, then run make signoff.
+# The sign-off record of a build: every check of each configuration but DRC, which gives no figure
+# (about an hour of each full run), with --record. Commit runs/signoff.csv after it, then run make
+# signoff.
 RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 .PHONY: signoff-record
-signoff-record: gds a1-eco a1-synth
+signoff-record: $(REVISIONS)
 	mkdir -p $(BUILD)/signoff_record
-	signoff run signoff/conceal_deblock.toml -D final=$(BUILD)/final --only $(RECORD_CHECKS) --record \
-	  --out $(BUILD)/signoff_record/conceal_deblock -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/conceal_deblock.log 2>&1
-	signoff run signoff/conceal_deblock_a1.toml -D a1=$(A1) -D final=$(BUILD)/final --only $(RECORD_CHECKS) --record \
-	  --out $(BUILD)/signoff_record/conceal_deblock_a1 -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/conceal_deblock_a1.log 2>&1
-	tail -n 3 $(BUILD)/signoff_record/conceal_deblock.log $(BUILD)/signoff_record/conceal_deblock_a1.log
+	for config in conceal_deblock conceal_deblock_a0_eco conceal_deblock_a1; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_VARS) --only $(RECORD_CHECKS) --record \
+	    --out $(BUILD)/signoff_record/$$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/$$config.log 2>&1; \
+	done
+	tail -n 3 $(BUILD)/signoff_record/*.log
 
 # two complete builds of one commit, stage by stage: make compare-builds SECOND=<other build folder>
 compare-builds:
@@ -203,10 +209,10 @@ reset-xcheck:
 picture: place
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/place/placed.def -rd png=$(BUILD)/place/placed.png
 
-# continuous integration: model tests, generated cases, bench, coverage and mutants, the flow
-# through placement, the early sign-off run, the floorplan targets, and the scan and reset checks
+# continuous integration: model tests, generated cases, bench, coverage and mutants of A0 and of A0
+# after its ECO, the flow through placement, the early sign-off run, the floorplan targets, and the scan and reset checks
 .PHONY: ci model-test cases-check bench-check
-ci: model-test cases-check bench-check reset-xcheck place signoff-early check-floorplan scan-shift
+ci: model-test cases-check bench-check a0-eco-function reset-xcheck place signoff-early check-floorplan scan-shift
 
 model-test:
 	python3 -m pytest -q model
@@ -218,5 +224,5 @@ cases-check:
 bench-check:
 	signoff run signoff/conceal_deblock.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
 
-# revision A1 and the hand-off views
+# A0's ECO, revision A1 and the hand-off views
 include $(wildcard mk/*.mk)

@@ -44,7 +44,7 @@
       "+test=first_lost",
       "+test=edges",
       "+test=chroma_split",
-      "+test=gaps +case=late_beats +latency=300 +gaps=1 +seed=7 +pause_beat=943 +pause_cycles=30000 +pause2_beat=2497 +pause2_cycles=3000",
+      "+test=gaps +case=scattered +latency=300 +gaps=1 +seed=7",
       "+test=full_row",
       "+test=core_reset",
       "+test=ring_reset",

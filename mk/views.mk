@@ -1,7 +1,7 @@
 .PHONY: views views-a1 integration-pins
 
 PYTHON_EXE ?= python3
-stage_a0 := final
+stage_a0 := a0_eco/final
 stage_a1 := a1/final
 view_inputs := .odb .gds .v .slow.spef .fast.spef
 view_files = $(addprefix $(BUILD)/views/$(1)/,stamp ports.txt checked \
@@ -11,7 +11,7 @@ views: $(call view_files,a0)
 views-a1: $(call view_files,a1)
 
 # The views never start the flow, so each revision's database, GDS, netlist and extraction must
-# already be in its stage folder (make gds for A0, the A1 ECO for A1).
+# already be in its stage folder (make a0-eco for A0 after its ECO, make a1-eco for A1).
 $(BUILD)/views/%/stamp: FORCE
 	@for file in $(addprefix $(BUILD)/$(stage_$*)/$(TOP),$(view_inputs)); do \
 	  test -s $$file || { echo "views: $$file is missing"; exit 1; }; \

@@ -575,7 +575,7 @@ class ConcealModel:
         self.buffer = 0
         self.previous = None
 
-    def run(self, beats, ring_writes=(), reset_beat=0, pauses=()):
+    def run(self, beats, ring_writes=(), reset_beat=0):
         groups = defaultdict(list)
         for group, address, data in ring_writes:
             if address not in STAGING_ADDRESSES:
@@ -592,31 +592,12 @@ class ConcealModel:
         current = None
         mb_beats = []
         mbs = []
-        dropped = 0
-        late_stream_error = False
         for index, beat in enumerate(beats):
             if reset_beat and index == reset_beat:
                 self.core_reset()
                 current = None
-                dropped = 0
-                late_stream_error = False
-
-            # A long stream pause before a beat of a lost last macroblock lets the picture finish
-            # first. The remaining beats are then dropped, and a picture_start flag among them
-            # counts toward the next picture.
-            if (index in pauses and current is not None and mb_beats and (mb_beats[0][0] >> 38) & 1
-                    and len(mbs) == current.config.width * current.config.height - 1):
-                dropped = BEATS_PER_MB - len(mb_beats)
-                mbs.append(Macroblock.parse(mb_beats))
-                self.finish(current, mbs)
-                pictures.append(current)
-                current = None
 
             side = beat[0]
-            if dropped:
-                dropped -= 1
-                late_stream_error |= bool(side & PICTURE_START)
-                continue
             if current is None:
                 if not side & PICTURE_START:
                     continue
@@ -625,8 +606,6 @@ class ConcealModel:
                         staging[address] = data
                     committed = Config.from_registers(staging)
                 current = PictureResult(started, committed, self.buffer)
-                current.stream_error = late_stream_error
-                late_stream_error = False
                 started += 1
                 mb_beats = []
                 mbs = []

@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from conceal_model import ALPHA, BETA, ConcealModel, SPATIAL, TEMPORAL, PICTURE_START, clip3  # noqa: E402
+from conceal_model import ConcealModel, SPATIAL, TEMPORAL, PICTURE_START, clip3  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -188,50 +188,6 @@ def picture(rng, scene, width, height, drift, lost=(), qp_lost=None, make=None):
     return spec
 
 
-def bright_picture(rng, width, height, qps):
-    luma = [[clip3(0, 255, value + rng.randint(-2, 2)) for value in row]
-            for row in smooth_field(rng, 16 * width, 16 * height, 16, 214, 244)]
-    cb = smooth_field(rng, 8 * width, 8 * height, 8, 80, 176)
-    cr = smooth_field(rng, 8 * width, 8 * height, 8, 70, 190)
-    spec = PictureSpec(width, height, (luma, cb, cr))
-    for y in range(height):
-        for x in range(width):
-            spec[(x, y)] = intra_mb(rng.choice(qps), rng)
-    return spec
-
-
-def bright_strong_lines(spec):
-    """Lines across inner macroblock edges, as sent, by direction and place in their segment.
-
-    Counted are the lines that take the strong filter on both sides with 2 * p3 + 3 * p2 and
-    2 * q3 + 3 * q2 above 1023, where the partial sums of p2' and q2' carry into bit 10.
-    """
-    luma = spec.frame[0]
-    counts = Counter()
-
-    def strong(samples, index):
-        p3, p2, p1, p0, q0, q1, q2, q3 = samples
-        alpha = ALPHA[index]
-        beta = BETA[index]
-        return (abs(p0 - q0) < alpha and abs(p0 - q0) < (alpha >> 2) + 2 and abs(p1 - p0) < beta
-                and abs(q1 - q0) < beta and abs(p2 - p0) < beta and abs(q2 - q0) < beta
-                and 2 * p3 + 3 * p2 >= 1024 and 2 * q3 + 3 * q2 >= 1024)
-
-    for y in range(spec.height):
-        for x in range(spec.width):
-            q = spec.mbs[(x, y)]
-            if x > 0:
-                index = (spec.mbs[(x - 1, y)]["qp"] + q["qp"] + 1) >> 1
-                for r in range(16 * y, 16 * y + 16):
-                    counts["vertical", r % 4] += strong(luma[r][16 * x - 4:16 * x + 4], index)
-            if y > 0:
-                index = (spec.mbs[(x, y - 1)]["qp"] + q["qp"] + 1) >> 1
-                for c in range(16 * x, 16 * x + 16):
-                    samples = [luma[16 * y + k][c] for k in range(-4, 4)]
-                    counts["horizontal", c % 4] += strong(samples, index)
-    return counts
-
-
 # configuration
 
 def config_writes(group, width, height, stride, buf0_luma, buf0_chroma, buf1_luma, buf1_chroma, default_qp):
@@ -257,7 +213,6 @@ class Case:
         self.beats = []
         self.ring = []
         self.reset_beat = 0
-        self.pauses = []
         self.read_poison = []
         self.write_poison = []
         self.pictures = None
@@ -265,7 +220,7 @@ class Case:
 
     def run(self):
         self.model = ConcealModel(self.read_poison, self.write_poison)
-        self.pictures = self.model.run(self.beats, self.ring, self.reset_beat, self.pauses)
+        self.pictures = self.model.run(self.beats, self.ring, self.reset_beat)
         return self.pictures
 
     def write(self):
@@ -381,48 +336,6 @@ def case_scattered():
     case.run()
     entries = case.pictures[4].log
     assert all(e["mode"] == TEMPORAL and len(e["candidates"]) == 1 for e in entries)
-    return case
-
-
-def case_late_beats():
-    base = case_scattered()
-    case = Case("late_beats", 5, 4)
-    case.ring = base.ring + config_writes(5, 2, 2, default_qp=30, **planes(1936))
-    case.beats = list(base.beats)
-
-    # The stream pauses before beat 7 of the lost last macroblock of picture 1 until the picture
-    # is done, so the picture_start flag on beat 23 is dropped and counts toward picture 2.
-    last = 2 * 20 * 24 - 24
-    side, pixels = case.beats[last + 23]
-    case.beats[last + 23] = (side | PICTURE_START, pixels)
-    case.pauses.append(last + 7)
-
-    # Then two pictures of 2 x 2. The stream pauses after beat 0 of the lost (0, 0) until it has
-    # been concealed with the zero vector. Its ignored fields round to (7, 68), which its late
-    # beat 3 must not pass to (1, 0) as the left candidate.
-    rng = random.Random(1111)
-    scene = Scene(rng, 2, 2)
-    specs = [picture(rng, scene, 2, 2, (0, 0)),
-             picture(rng, scene, 2, 2, (1, 1), lost={(0, 0), (1, 0)})]
-    specs[1].mbs[(0, 0)].update(mv=[(28, 270)] * 16, ref=[0] * 16)
-    case.pauses.append(len(case.beats) + 4 * 24 + 1)
-    case.beats += stream(rng, specs)
-
-    # Last, a size change to 4 x 2 by ring group 7 and a picture of intra macroblocks, bright and
-    # nearly flat. Every line across its inner macroblock edges takes the strong filter on both
-    # sides, with sums for p2' and q2' of 1024 and more, in every lane.
-    case.ring += config_writes(7, 4, 2, default_qp=30, **planes(1936))
-    bright = bright_picture(rng, 4, 2, qps=(38, 41, 44))
-    case.beats += stream(rng, [bright])
-    case.run()
-
-    assert case.pauses == [943, 2497], case.pauses
-    assert [result.status for result in case.pictures[1:3]] == [0x1, 0x9]
-    candidates = [[c["rounded"] for c in entry["candidates"]] for entry in case.pictures[6].log]
-    assert candidates == [[(0, 0)]] * 2
-    lines = bright_strong_lines(bright)
-    assert all(lines["vertical", n] == 3 * 32 // 4 and lines["horizontal", n] == 64 // 4
-               for n in range(4)), lines
     return case
 
 
@@ -707,7 +620,7 @@ def case_status():
     return case
 
 
-CASES = (case_clean, case_scattered, case_late_beats, case_workload, case_first_lost, case_edges,
+CASES = (case_clean, case_scattered, case_workload, case_first_lost, case_edges,
          case_chroma_split, case_full_row, case_core_reset, case_ring_reset, case_status)
 
 

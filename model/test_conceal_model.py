@@ -196,33 +196,6 @@ def test_buffer_alternation():
     assert pictures[0].status == 0 and pictures[0].buffer == 0 and pictures[1].buffer == 1
 
 
-def test_flag_after_early_done():
-    rng = random.Random(2)
-    frame = ([[128] * 48 for _ in range(32)], [[128] * 24 for _ in range(16)],
-             [[128] * 24 for _ in range(16)])
-    specs = []
-    for lost in ((), {(2, 1)}, (), {(2, 1)}):
-        spec = mc.PictureSpec(3, 2, frame)
-        for y in range(2):
-            for x in range(3):
-                spec[(x, y)] = mc.lost_mb(rng) if (x, y) in lost else mc.inter_mb((0, 0), 30)
-        specs.append(spec)
-    beats = mc.stream(rng, specs)
-    last_mbs = (2 * 6 * 24 - 24, 4 * 6 * 24 - 24)
-    for last in last_mbs:
-        side, pixels = beats[last + 20]
-        beats[last + 20] = (side | cm.PICTURE_START, pixels)
-    ring = mc.config_writes(0, 3, 2, default_qp=26, **mc.planes(64, offset=0x1000))
-
-    # the pause inside the last macroblock of picture 1 moves its flag to picture 2
-    pictures = cm.ConcealModel().run(beats[:3 * 6 * 24], ring, pauses={last_mbs[0] + 9})
-    assert [result.status for result in pictures] == [0, 1, 8]
-
-    # a flag after the last picture is counted nowhere
-    pictures = cm.ConcealModel().run(beats, ring, pauses={last_mbs[0] + 9, last_mbs[1] + 1})
-    assert [result.status for result in pictures] == [0, 1, 8, 1]
-
-
 # read beats that the testbench expects
 
 def test_read_beats_of_one_concealment():

@@ -219,10 +219,9 @@ module loss_tracker (
       next_index <= 13'd0;
       picture_last_mb <= 1'b0;
     end else if (picture_done) begin
-      // picture_last_mb is left alone: the stream input can still be inside the last macroblock
-      // when it is lost, and the next picture's first macroblock rewrites it
       next_x <= 7'd0;
       next_index <= 13'd0;
+      picture_last_mb <= 1'b0;
     end else begin
       next_index <= next_index + 13'd1;
       next_x <= (next_x == last_x) ? 7'd0 : next_x + 7'd1;

@@ -80,8 +80,7 @@ module stream_input (
   assign mb_lost = in_side[38];
   assign mb_intra = in_side[31];
   assign mb_qp = beat_qp;
-  // the side fields of a lost macroblock are ignored, so its vector record is left to concealment
-  assign mb_vec_valid = accept & in_picture & (beat == 5'd3) & ~lost;
+  assign mb_vec_valid = accept & in_picture & (beat == 5'd3);
   assign mb_vec = in_side[25:0];
   assign ev_stream_error = accept & in_picture & in_side[39];
 

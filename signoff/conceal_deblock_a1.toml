@@ -1,10 +1,10 @@
 include = "signoff/conceal_deblock.limits.toml"
 design = "$a1/design.json"
 
-# revision A1 is built from the A0 sources and the patches in eco/ by make a1-rtl
+# revision A1 is built from the sources of A0 after its ECO and the patches in eco/ by make a1-rtl
 [vars]
 a1 = "build/a1"
-final = "build/final"
+a0_eco = "build/a0_eco"
 
 [files]
 synth = "$a1/synth/conceal_deblock.v"
@@ -12,9 +12,9 @@ odb = "$a1/final/conceal_deblock.odb"
 gds = "$a1/final/conceal_deblock.gds"
 
 [frozen]
-start = "$final/conceal_deblock.odb"
+start = "$a0_eco/final/conceal_deblock.odb"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "A1 is a metal-only respin of A0, built from its spare cells with no cell added, moved or resized"
+reason = "A1 is a metal-only respin of A0 after its ECO, built from the spare cells that the ECO left with no cell added, moved or resized"
 
 [[mode]]
 name = "func"
