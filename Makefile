@@ -116,9 +116,9 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/final/$(TOP).def -rd png=$(BUILD)/final/layout.png
 
 # The whole design from a clean checkout: the frozen A0 to GDS, its ECO and A1 from its spare
-# cells, the three signed off one after the other, then the own checks on the final databases of A0
-# after its ECO and of A1. Every check runs after a failing one, and the run fails when any of them
-# fails. The two sign-off runs side by side took more than the machine's 47 GB in run 6 (each run's
+# cells, the two revisions that are handed off (A0 after its ECO, and A1) signed off one after the
+# other, then the own checks on their final databases. Every check runs after a failing one, and
+# the run fails when any of them fails. The two sign-off runs side by side took more than the machine's 47 GB in run 6 (each run's
 # own process held 11 GB beside the rule decks), and the A1 run was stopped for memory, as in run 5.
 SIGNOFF_THREADS ?= $(THREADS)
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs (nothing may be open)
@@ -128,7 +128,7 @@ SIGNOFF_VARS := -D final=$(BUILD)/final -D a0_eco=$(A0_ECO) -D a1=$(A1)
 signoff: $(REVISIONS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for config in conceal_deblock conceal_deblock_a0_eco conceal_deblock_a1; do \
+	for config in conceal_deblock_a0_eco conceal_deblock_a1; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/$$config \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
 	done; \
@@ -154,8 +154,8 @@ signoff: $(REVISIONS)
 	exit $$status
 
 # The sign-off record of a build: every check of each configuration but DRC, which gives no figure
-# (about an hour of each full run), with --record. Commit runs/signoff.csv after it, then run make
-# signoff.
+# (about an hour of each full run), with --record, the frozen A0 too. Commit runs/signoff.csv after
+# it, then run make signoff.
 RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 .PHONY: signoff-record
 signoff-record: $(REVISIONS)

@@ -785,6 +785,17 @@ final netlist can be proved register by register against the RTL. This added 650
 (55,751) and 302 flops. The
 synthesized area at freeze and the outline that it gives are in the outline table below.
 
+The layout is frozen as well, at release 1.2's flow: ``make`` builds the A0 database of build 4
+from ``rtl/``. Later changes to A0 are ECOs on that database, each an RTL and test patch in
+``eco/`` that make applies to a copy, and a script that rewires spare cells. The stream-input
+change (``eco/a0_eco.patch``) keeps ``picture_last_mb`` at a picture done and loads no vector record
+for a lost macroblock (interface, Picture framing and Side information). ``eco/a0_eco.tcl`` makes it
+from three spare cells: an ``sg13g2_mux2_1`` ahead of the D pin of ``picture_last_mb`` that selects
+its own output while ``picture_done`` is high, and an ``sg13g2_inv_1`` and an ``sg13g2_nor2_1``
+behind the beat-3 decode that feeds the enables of the eight vector record clock gates, which
+qualify it with ``lost``. No cell is added, moved or resized, so the placement and the clock tree
+are those of the frozen database, and revision A1 takes its spare cells from what the ECO leaves.
+
 Floorplan
 ---------
 
@@ -1395,13 +1406,8 @@ only the wires of nets on a changed cell are destroyed and routed again. A clock
 unless a cell on it is new or moved, or its clock pin changed shape (runs/eco_clock_wires.rst).
 Antenna repair and detailed routing then repeat until no violation is left, at most three times,
 with congested guides allowed as in the round's own global route. The second and third rounds
-repair setup by sizing alone, except that in the third round each driver on a failing setup path
-that the kit makes in no larger size, and that drives its net at over 0.75 ns of slew at the slow
-corner, gets an ``sg13g2_buf_8`` beside it that takes all its gates. Build 5's loss-tracker paths
-crossed the die on two such nets, an ``sg13g2_nand4_1`` and an ``sg13g2_o21ai_1`` at 1.3 and 1.6 ns
-of slew, and the first round's buffering had left them (runs/stream_pause.rst). The third round
-runs when the second round's extraction shows a pin over the 90% margin, a clock pin over 150 ps at
-the slow corner or a timing miss.
+repair setup by sizing alone. The third round runs when the second round's extraction shows a pin
+over the 90% margin, a clock pin over 150 ps at the slow corner or a timing miss.
 
 The final database is extracted again after the last antenna diodes, and the final stage fails
 when any pin is over 95% of its slew or capacitance limit at either corner. The final stage also
