@@ -124,15 +124,19 @@ SIGNOFF_THREADS ?= $(THREADS)
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs (nothing may be open)
 SIGNOFF_FLAGS ?=
 REVISIONS := gds a0-eco a0-eco-synth a1-eco a1-synth
-SIGNOFF_VARS := -D final=$(BUILD)/final -D a0_eco=$(A0_ECO) -D a1=$(A1)
+# each configuration takes only the folders that its [vars] name
+VARS_conceal_deblock = -D final=$(BUILD)/final
+VARS_conceal_deblock_a0_eco = -D final=$(BUILD)/final -D a0_eco=$(A0_ECO)
+VARS_conceal_deblock_a1 = -D a0_eco=$(A0_ECO) -D a1=$(A1)
+# $(call signoff_config,CONFIG,OUT,FLAGS)
+signoff_config = signoff run signoff/$(1).toml $(VARS_$(1)) --out $(BUILD)/$(2)/$(1) -j $(SIGNOFF_THREADS) $(3) \
+  > $(BUILD)/$(2)/$(1).log 2>&1
 signoff: $(REVISIONS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for config in conceal_deblock_a0_eco conceal_deblock_a1; do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/$$config \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
-	done; \
-	tail -n 3 $(BUILD)/signoff/*.log; \
+	$(call signoff_config,conceal_deblock_a0_eco,signoff,$(SIGNOFF_FLAGS)) || status=1; \
+	$(call signoff_config,conceal_deblock_a1,signoff,$(SIGNOFF_FLAGS)) || status=1; \
+	tail -n 3 $(BUILD)/signoff/conceal_deblock_a0_eco.log $(BUILD)/signoff/conceal_deblock_a1.log; \
 	for revision in a0_eco a1; do \
 	  python3 scripts/scan_shift.py --odb $(BUILD)/$$revision/final/$(TOP).odb --out $(BUILD)/scan_shift_$$revision \
 	    --threads $(THREADS) || status=1; \
@@ -160,10 +164,9 @@ RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,struc
 .PHONY: signoff-record
 signoff-record: $(REVISIONS)
 	mkdir -p $(BUILD)/signoff_record
-	for config in conceal_deblock conceal_deblock_a0_eco conceal_deblock_a1; do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_VARS) --only $(RECORD_CHECKS) --record \
-	    --out $(BUILD)/signoff_record/$$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_record/$$config.log 2>&1; \
-	done
+	$(call signoff_config,conceal_deblock,signoff_record,--only $(RECORD_CHECKS) --record)
+	$(call signoff_config,conceal_deblock_a0_eco,signoff_record,--only $(RECORD_CHECKS) --record)
+	$(call signoff_config,conceal_deblock_a1,signoff_record,--only $(RECORD_CHECKS) --record)
 	tail -n 3 $(BUILD)/signoff_record/*.log
 
 # two complete builds of one commit, stage by stage: make compare-builds SECOND=<other build folder>
