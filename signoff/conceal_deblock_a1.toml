@@ -97,9 +97,9 @@ reason = "the configuration and status words are held while their handshake is i
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_8_9_sdfrbp_1_0"]
-to = ["spare_7_11_sdfrbp_1_1"]
-reason = "change 2 maps its transfer_row (clk) and status_row (ring_clk) flops, bit 5 of the status word, onto the spare flops that eco/a1_eco.tcl chose on build 5's final database, so bit 5 crosses as the other transfer bits do: held while the status handshake is in flight and taken only on the synchronized request"
+from = ["spare_8_10_sdfrbp_1_1"]
+to = ["spare_8_11_sdfrbp_1_0"]
+reason = "change 2 maps its transfer_row (clk) and status_row (ring_clk) flops, bit 5 of the status word, onto the spare flops that eco/a1_eco.tcl chose on the final database of A0 after its ECO, so bit 5 crosses as the other transfer bits do: held while the status handshake is in flight and taken only on the synchronized request"
 
 [[allow]]
 what = "constant_output"
