@@ -45,29 +45,27 @@ corner from the same flow; the views of run 4 replace it.
 Release 1.2, which changed only the flow, was not named. Its build 4 (runs/rel12_tree_groute.rst)
 gave ``clk`` insertion of 1.91 to 3.36 ns slow, with its registers at a mean of 3.262 ns.
 
-Build 5 (runs/stream_pause.rst) is the block with the stream-input mend of commit 1565455, laid out
-with release 1.2's flow and the third ECO round's setup buffers. It is not a named release, and
-its clock report fails as release 1.1's does (see the README). Its views, written by
-``make views views-a1`` one corner to a session, give:
+Release 1.1's RTL has two stream-input faults, which an ECO on build 4's database mends from three
+spare cells (specification, RTL freeze). The placement and the clock tree are build 4's, and A1 is
+made again from the spare cells that the ECO leaves. A0 after its ECO is not a named release, and
+its clock report fails as release 1.1's does (see the README). Integration takes the views of A0 after its
+ECO and of A1, written by ``make views views-a1`` one corner to a session (runs/stream_eco.rst):
 
-.. list-table:: build 5
+.. list-table:: A0 after its ECO
    :header-rows: 1
 
    * - figure
      - value
    * - ``clk`` insertion, earliest to latest clock pin, slow / typical / fast
-     - 1.88 to 3.34 ns / 1.21 to 2.15 ns / 0.79 to 1.44 ns
+     - 1.91 to 3.36 ns / 1.26 to 2.14 ns / 0.84 to 1.45 ns
    * - ``ring_clk`` insertion, slow / typical / fast
-     - 0.78 to 0.99 ns / 0.51 to 0.65 ns / 0.34 to 0.43 ns
+     - 0.75 to 1.03 ns / 0.49 to 0.67 ns / 0.33 to 0.44 ns
    * - registers of ``clk`` at the slow corner (clock report, 5% late derate)
-     - mean 3.265 ns, earliest 2.972 ns, latest 3.648 ns
+     - mean 3.262 ns, earliest 2.976 ns, latest 3.607 ns
    * - power on the bench workload, typical corner (sign-off record)
-     - 93.57 mW (about 78 mA at 1.2 V)
+     - 94.11 mW (about 78 mA at 1.2 V)
    * - static drop, fed at every TopMetal1 pin shape (sign-off record)
-     - 1.04 mV (0.09%) on VSS, 1.31 mV (0.11%) on VDD
-
-Release 1.1's RTL has the two stream-input faults that 1565455 mends, so integration takes build
-5's views.
+     - 1.23 mV (0.10%) on VSS, 1.18 mV (0.10%) on VDD
 
 Outline
 -------
@@ -325,9 +323,10 @@ changes, and the used groups keep their other cells.
 Hand-off views
 --------------
 
-``make views`` builds the views of revision A0 from the final database into ``views/a0`` of the
-build folder, and ``make views-a1`` those of A1 from the A1 ECO's database into ``views/a1``. Both
-read a finished stage and never start the flow, and both need the stage's slow and fast extraction.
+``make views`` builds the views of revision A0 from the final database of its ECO into
+``views/a0`` of the build folder, and ``make views-a1`` those of A1 from the A1 ECO's database into
+``views/a1``. Both read a finished stage and never start the flow, and both need the stage's slow
+and fast extraction.
 The views are build outputs and are not committed.
 
 .. list-table::

@@ -361,6 +361,17 @@ buffers and ties.
      - clean on every deck, LVS clean
      - 1,751,700 um2 of cells, 6.61 m of wire
      - 45,590 synthesized
+   * - `stream_eco`_, final database
+     - the frozen A0 rebuilt from 19d9705 (build 4's databases), the stream-input mend as an ECO
+       on three spare cells, A1 again on its result, ``make signoff-record`` of the three
+       configurations, then ``signoff run --release`` of A0 after its ECO and of A1
+     - +0.318
+     - 0
+     - +0.066
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,752,790 um2 of cells, 6.59 m of wire
+     - 45,279 synthesized (frozen A0)
 
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
@@ -384,6 +395,7 @@ buffers and ties.
 .. _tree_slew: tree_slew.rst
 .. _rel12_tree_groute: rel12_tree_groute.rst
 .. _stream_pause: stream_pause.rst
+.. _stream_eco: stream_eco.rst
 
 Records
 -------
@@ -464,3 +476,6 @@ Records
 - `stream_pause <stream_pause.rst>`_: the two stream-input faults that a pause inside a lost
   macroblock showed, their tests before and after the mend, and build 5, the layout of the mended
   RTL, with the third ECO round's setup buffers, its clock report and its sign-off.
+- `stream_eco <stream_eco.rst>`_: the stream-input mend as an ECO on build 4's database from three
+  spare cells, A1 made again on it, the clock report of both revisions back at build 4's figures,
+  and their sign-off.

@@ -174,13 +174,17 @@ The clock report of the final database of A0 (``STAGE=final``, 1 thread):
    FAIL: u_filter_sequencer.u_top_luma1.u_macro/A_CLK is 0.804 ns ahead at the slow corner
    FAIL: u_loss_tracker.u_error_map0.u_macro/A_CLK is 0.783 ns ahead at the slow corner
    FAIL: u_work_store.u_work2.u_macro/A_CLK is 0.872 ns ahead at the slow corner
+   FAIL: u_work_store.u_work2.u_macro/B_CLK is 0.872 ns ahead at the slow corner
+   FAIL: u_filter_sequencer.u_top_luma1.u_macro/A_CLK is 0.291 ns ahead at the fast corner
+   FAIL: u_loss_tracker.u_error_map0.u_macro/A_CLK is 0.296 ns ahead at the fast corner
 
-Every gated subtree lands within its bounds. The tree of build 5 already missed on its clock nets'
+Two SRAMs also fall under the fast corner's 0.3 ns, which build 4 met. Every gated subtree lands
+within its bounds. The tree of build 5 already missed on its clock nets'
 global routes (skew 0.547 and 0.305 ns, 7 register clock pins over 0.13 ns, against build 4's 0.404
 and 0.243 ns and none), and grew by 0.13 ns of slow skew to the final database. The flow is build
 4's, and the placement of the mended netlist differs, so the tree stage's corrections start from
 another tree. The clock budget stays in signoff/pending with build 4 as its best figure and build
-5's beside it.
+5's beside it. Build 5 is replaced by the ECO on build 4 (runs/stream_eco.rst).
 
 Sign-off record
 ~~~~~~~~~~~~~~~
