@@ -144,6 +144,7 @@ signoff: $(REVISIONS)
 	  STAGE=$$revision/final $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/$$revision/final/clock_report.log 2>&1 || status=1; \
 	  grep -v '^\[' $(BUILD)/$$revision/final/clock_report.log | tail -n +5; \
 	  python3 scripts/reset_xcheck.py --design $(BUILD)/$$revision/design.json --out $(BUILD)/reset_xcheck_$$revision || status=1; \
+	  $(ANTENNA_CHECK) --gds $(BUILD)/$$revision/final/$(TOP).gds --top $(TOP) --out $(BUILD)/antenna_$$revision || status=1; \
 	done; \
 	klayout -b -r scripts/a1_xor.py -rd a0=$(BUILD)/final/$(TOP).gds -rd a1=$(A0_ECO_FINAL)/$(TOP).gds \
 	  -rd threads=$(THREADS) > $(A0_ECO_FINAL)/xor.txt 2>&1 || status=1; \
@@ -212,10 +213,11 @@ reset-xcheck:
 picture: place
 	klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/place/placed.def -rd png=$(BUILD)/place/placed.png
 
-# continuous integration: model tests, generated cases, bench, coverage and mutants of A0 and of A0
-# after its ECO, the flow through placement, the early sign-off run, the floorplan targets, and the scan and reset checks
+# continuous integration: model tests, generated cases, the antenna check on its two small layouts,
+# bench, coverage and mutants of A0 and of A0 after its ECO, the flow through placement, the early
+# sign-off run, the floorplan targets, and the scan and reset checks
 .PHONY: ci model-test cases-check bench-check
-ci: model-test cases-check bench-check a0-eco-function reset-xcheck place signoff-early check-floorplan scan-shift
+ci: model-test cases-check antenna-case bench-check a0-eco-function reset-xcheck place signoff-early check-floorplan scan-shift
 
 model-test:
 	python3 -m pytest -q model
