@@ -66,6 +66,9 @@ def main():
     parser.add_argument("--timeout", type=float, default=150, help="minutes")
     args = parser.parse_args()
 
+    # the deck opens its report from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     if not os.path.isfile(args.gds):
         fail(f"no layout at {args.gds}")
     os.makedirs(args.out, exist_ok=True)
