@@ -793,8 +793,15 @@ for a lost macroblock (interface, Picture framing and Side information). ``eco/a
 from three spare cells: an ``sg13g2_mux2_1`` ahead of the D pin of ``picture_last_mb`` that selects
 its own output while ``picture_done`` is high, and an ``sg13g2_inv_1`` and an ``sg13g2_nor2_1``
 behind the beat-3 decode that feeds the enables of the eight vector record clock gates, which
-qualify it with ``lost``. No cell is added, moved or resized, so the placement and the clock tree
-are those of the frozen database, and revision A1 takes its spare cells from what the ECO leaves.
+qualify it with ``lost``. The ECO also routes again the nets of seven inputs that the kit's
+antenna deck, with a driver counted only from the metal that joins the gate, finds over the ratio
+of 200 on the frozen layout: two address and two data inputs of the work-store SRAMs and three
+standard-cell inputs, which ``eco/a0_eco.tcl`` names. The worst, address inputs of ``u_work0``,
+ran about 150 um on Metal3 into the SRAM and reached their drivers only through Metal4, for ratios
+of 254.8 and 241.5. Each of these nets is routed with Metal2 and Metal3 closed to the global
+router, so that its runs lie on Metal4 and Metal5 and a via stack reaches each pin. No cell is
+added, moved or resized, so the placement and the clock tree are those of the frozen database,
+and revision A1 takes its spare cells from what the ECO leaves.
 
 Floorplan
 ---------
@@ -1355,7 +1362,13 @@ then setup with a margin of 0.3 ns, then hold at the fast corner with 0.1 ns, th
 capacitance again.
 
 Antennas are repaired on the detailed routes with the kit's diode cell, in up to three rounds of
-repair and routing. The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
+repair and routing. The repair acts on what OpenROAD's antenna checker finds at the bare limit, and
+that checker leaves out an SRAM's own metal behind its pin (the LEF's partial metal area, 13.27 um2
+at an address input of the work-store SRAMs, a ratio of 66) and reads up to 1.2% less metal at a
+standard-cell pin than the GDS holds. A run into an SRAM input can therefore pass it while the GDS
+breaks the ratio.
+``scripts/antenna_check.py`` therefore runs the kit's antenna deck on each revision's GDS with a
+driver or diode counted only from the metal that joins the gate (``make antenna-check``). The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only,
 because the decap cells break the kit's rule M1.b. The last timing misses are repaired in up to
 three scripted ECO rounds on the routed database (``make ECO_ROUNDS=1`` or ``2`` stops earlier),
 each against parasitics extracted from the routes with

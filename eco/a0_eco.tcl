@@ -136,6 +136,19 @@ map_change "change 2 (mb_vec_valid qualified by lost)" $change2
 move_loads mb_vec_valid vec_valid
 repair_fanout "change 2"
 
+# inputs over the antenna ratio
+# The kit's antenna deck, counting a driver only from the metal that joins the gate, gives these on
+# the frozen layout (limit 200): the two SRAM address inputs 254.8 and 241.5 on Metal3, the SRAM
+# data inputs 204.8 on Metal3 and 200.4 on Metal4, and the three gates 200.1 to 201.3.
+set antenna_inputs {
+  u_work_store.u_work0.u_macro B_ADDR[5]
+  u_work_store.u_work0.u_macro B_ADDR[7]
+  u_work_store.u_work0.u_macro B_DIN[7]
+  u_work_store.u_work3.u_macro B_DIN[13]
+  _156557_ B
+  _126519_ A1
+  u_loss_tracker.left_queue[2][2]$_DFFE_PP_ SCD
+}
 source eco/spare_route.tcl
 
 set change1_pins [list [sta_pin [register picture_last_mb] D]]

@@ -141,6 +141,7 @@ set change2 [list \
 map_change "change 2 (STATUS bit 5, row_concealed)" $change2
 repair_fanout "change 2"
 
+set antenna_inputs {}
 source eco/spare_route.tcl
 
 set change1_pins {}

@@ -38,6 +38,41 @@ if {$route} {
   set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
   detailed_route {*}$route_options
 
+  # inputs routed by via stacks
+  # The antenna checker leaves out an SRAM's own metal behind its pin and reads slightly less metal
+  # at a cell's pin than the GDS holds, so it passes nets that the kit's deck, with a driver counted
+  # only from the metal that joins the gate, finds over the ratio. The net of each input that the
+  # revision names in antenna_inputs is routed again with Metal2 and Metal3 closed to the global
+  # router, so that its runs lie on Metal4 and Metal5 and each pin is reached by a via stack.
+  set antenna_nets {}
+  foreach {inst_name pin_name} $antenna_inputs {
+    set iterm NULL
+    foreach inst [$block getInsts] {
+      if {[string map {\\ ""} [$inst getName]] eq $inst_name} {
+        set iterm [$inst findITerm $pin_name]
+      }
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      stop "no input $inst_name/$pin_name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend antenna_nets "$inst_name/$pin_name ([$net getName])"
+  }
+  if {[llength $antenna_nets]} {
+    say "routed again with Metal2 and Metal3 closed: [join $antenna_nets {, }]"
+    foreach layer {Metal2 Metal3} {
+      set_global_routing_layer_adjustment $layer 1.0
+    }
+    global_route -allow_congestion
+    foreach layer {Metal2 Metal3} {
+      set_global_routing_layer_adjustment $layer [dict get $layer_adjustment $layer]
+    }
+    detailed_route {*}$route_options
+  }
+
   # antenna repair without diodes
   # A diode would be a new cell, and repair_antennas inserts jumpers only while no net has detailed
   # routes. A net that breaks a ratio is routed again with Metal2 closed to the global router, so
