@@ -373,6 +373,17 @@ buffers and ties.
      - 1,752,790 um2 of cells, 6.59 m of wire
      - 45,279 synthesized (frozen A0)
 
+   * - `gds_antenna`_, final database
+     - the frozen A0 rebuilt from 19d9705 (build 4's databases), the A0 ECO with seven nets routed
+       again for the antenna check, A1 again on its result, ``signoff run --release`` of both
+     - +0.318
+     - 0
+     - +0.066
+     - router: 0 markers
+     - clean on every deck, LVS clean
+     - 1,752,790 um2 of cells, 6.59 m of wire
+     - 45,279 synthesized (frozen A0)
+
 .. _place_first: place_first.rst
 .. _place_repair: place_repair.rst
 .. _cts_groute: cts_groute.rst
@@ -396,6 +407,7 @@ buffers and ties.
 .. _rel12_tree_groute: rel12_tree_groute.rst
 .. _stream_pause: stream_pause.rst
 .. _stream_eco: stream_eco.rst
+.. _gds_antenna: gds_antenna.rst
 
 Records
 -------
@@ -479,3 +491,6 @@ Records
 - `stream_eco <stream_eco.rst>`_: the stream-input mend as an ECO on build 4's database from three
   spare cells, A1 made again on it, the clock report of both revisions back at build 4's figures,
   and their sign-off.
+- `gds_antenna <gds_antenna.rst>`_: seven gates over the antenna ratio in the frozen GDS that
+  sign-off's check passed, the project's antenna check that finds them, and the A0 ECO that routes
+  their nets again by via stacks, with A1 made again on the result.
