@@ -155,7 +155,10 @@ The ECO's report (``make a0-eco``, 7 threads):
    change 1 setup slack, slow corner, routed: 2.257 ns at picture_last_mb$_DFF_PN0_/D
    change 2 setup slack, slow corner, routed: 2.335 ns at u_loss_tracker.g_rec_vector[4].u_gate.u_cell/GATE
 
-Routing took 10.8 minutes instead of 5.3, since the second detailed route runs over the whole die.
+.. image:: pictures/gds_antenna_a0_eco.png
+   :width: 60%
+
+The final layout of A0 after its ECO (``flow/picture.py`` on its DEF). Routing took 10.8 minutes instead of 5.3, since the second detailed route runs over the whole die.
 The flow's worst slack on its own extraction is +0.186 ns setup and +0.050 ns hold.
 
 A1 and the checks
