@@ -230,5 +230,8 @@ Sign-off
      - SIGNOFF PASS, 31 checks. Setup +0.31784 ns, hold +0.06551 ns, 94.098 mW, 3,772 excepted
        endpoints
 
+After the revert, a second ``signoff run --release`` of ``conceal_deblock_a0_eco`` (13 threads) gave
+SIGNOFF PASS with 31 checks and the same figures.
+
 The scan shift, floorplan and reset checks were not run on these databases, since no cell changed.
 The hand-off views (``make views views-a1``) were not written again.
